@@ -1,0 +1,444 @@
+Lonavala-TSI specification
+==========================
+
+Lonavala-TSI is the triangle setup and barycentric attribute interpolator of a
+shader core. It accepts snapped triangles with up to 32 FP32 attributes per
+vertex on a 128-bit stream, computes exact edge equations and the reciprocal of
+the doubled area, stores the attribute coefficients, walks each triangle's
+bounding box in 8x8 tiles and returns every covered 2x2 quad as a 64-bit
+descriptor followed by its interpolated attributes in FP32. The block is one
+flat hard macro, ``lonavala_tsi``, in ASAP7 at 1.1 GHz (909 ps) with one
+instance per shader core.
+
+The port and register level behaviour is in :doc:`interface`. The physical
+plan (floorplan, power grid, clock tree and timing budgets) is in
+:doc:`floorplan`. The arithmetic below is implemented bit for bit by the
+reference model in ``model/`` and by the RTL.
+
+Data flow
+---------
+
+Triangles enter on the north edge, are set up, stored, scanned, weighted and
+interpolated, and leave on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+     - rate
+   * - input
+     - ``tsi_input``
+     - skid buffer, header and component beat framing
+     - 1 beat per cycle
+   * - edge setup
+     - ``tsi_setup_edge``
+     - edge coefficients, doubled area, orientation, cull, top-left flags,
+       bounding box clipped to the scissor
+     - 4 cycles per triangle
+   * - reciprocal
+     - ``tsi_setup_rcp``
+     - normalization of the doubled area and its piecewise quadratic
+       reciprocal
+     - pipelined
+   * - attribute setup
+     - ``tsi_setup_attr``
+     - base and two deltas in FP24, each rounded once
+     - 1 component per cycle
+   * - allocator
+     - ``tsi_alloc``
+     - record ring of 64 entries and coefficient ring of 256 pairs, freed in
+       order
+     -
+   * - record store
+     - ``tsi_record_store``
+     - two 64x256 macros as one 64 x 512 store
+     - 1 write and 1 read per triangle
+   * - coefficient store
+     - ``tsi_coef_store``
+     - six 256x32 macros in two banks by component parity, write queues, read
+       priority
+     - 1 read per cycle
+   * - tile scan
+     - ``tsi_tile_scan``
+     - walk of the clipped box in 8x8 tiles, one 2x2 quad per cycle, exact
+       edge values and top-left coverage
+     - 1 quad per cycle
+   * - barycentric
+     - ``tsi_bary``
+     - weights w1 and w2 in FP24
+     - 1 fragment per cycle
+   * - issue
+     - ``tsi_issue``
+     - weight buffer, descriptor port, coefficient read stream, lane schedule
+     -
+   * - lane
+     - ``tsi_lane`` (LANES copies)
+     - base + w1 d1 + w2 d2, exact sum rounded once to FP24
+     - 1 fragment-component per cycle each
+   * - varying pack
+     - ``tsi_vary_pack``
+     - FP24 to FP32, four fragments to a 128-bit beat
+     -
+   * - ring node
+     - ``tsi_ring_node``
+     - register ring on ``ring_clk``, configuration and counter transfer
+     - 1 packet per ring cycle
+
+The SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``tsi_sram_256x32``, ``tsi_sram_64x256``, ``tsi_clock_gate``,
+``tsi_sync`` and ``tsi_reset_sync``.
+
+LANES is 2. A quad of n components takes 4n / LANES lane cycles, so two lanes
+finish an eight-component quad in 16 cycles. That is 250 fragments per 1000
+cycles, or 275 million eight-component fragments per second at 1.1 GHz, which
+is the requirement exactly. The lanes therefore never idle while a quad waits
+and the launcher is ready.
+
+Number formats
+--------------
+
+Coordinates
+~~~~~~~~~~~
+
+Vertex coordinates are 24-bit two's complement numbers in units of 1/256
+pixel (signed 16.8 fixed point). Screen y grows downwards. The centre of pixel
+(px, py) is at (256 px + 128, 256 py + 128). Pixel coordinates are limited to
+0 to 16383 by the scissor, so pixel centres are below 2^22.
+
+FP24
+~~~~
+
+Coefficients, weights and lane results use a 24-bit float: sign in bit 23, a
+7-bit exponent biased by 63 in bits 22:16 and a 16-bit fraction in bits 15:0,
+after the paper *Hardware implementation of a triangle shading algorithm based
+on barycentric coordinate interpolation*, section 2.4. An exponent field of 0
+is a signed zero whatever the fraction. Every other exponent is normal, so the
+largest magnitude is 2^64 x (2 - 2^-16) and the smallest is 2^-62. There is no
+infinity or NaN. Every FP24 value converts exactly to FP32.
+
+Rounding to FP24
+~~~~~~~~~~~~~~~~
+
+RNE24(x) rounds an exact real value x once:
+
+1. x = 0 gives +0, except where a rule below keeps the sign of a zero input.
+2. Otherwise the significand of |x| is rounded to 17 bits (16 fraction bits),
+   to nearest with ties to even, with an unbounded exponent. A carry out of
+   the significand raises the exponent by one.
+3. A rounded magnitude of 2^65 or more saturates to the largest FP24 magnitude
+   of the same sign (exponent 127, fraction 0xFFFF).
+4. A rounded magnitude below 2^-62 flushes to zero with the sign of x.
+
+FP32 inputs
+~~~~~~~~~~~
+
+Attribute inputs are mapped before any arithmetic: a NaN becomes +0, an
+infinity becomes +/-2^128, an FP32 zero or subnormal becomes a zero of the same
+sign, and a normal number keeps its exact value.
+
+Triangle setup
+--------------
+
+Edge equations
+~~~~~~~~~~~~~~
+
+Edge k is opposite vertex k and runs from vertex a = (k+1) mod 3 to vertex
+b = (k+2) mod 3:
+
+.. code-block:: none
+
+   A_k = y_a - y_b                 25-bit signed
+   B_k = x_b - x_a                 25-bit signed
+   C_k = x_a * y_b - x_b * y_a     49-bit signed
+   E_k(x, y) = A_k x + B_k y + C_k
+
+The doubled signed area is D = E_0(x_0, y_0) =
+(x_1 - x_0)(y_2 - y_0) - (x_2 - x_0)(y_1 - y_0), a 50-bit signed value.
+E_0 + E_1 + E_2 = D at every point, and E_k / D is the barycentric weight of
+vertex k (the paper's section 1).
+
+Orientation and cull
+~~~~~~~~~~~~~~~~~~~~
+
+A triangle with D = 0 covers nothing. A triangle with D < 0 is culled when the
+configuration bit ``cull_neg`` is set, and one with D > 0 when ``cull_pos`` is
+set. For D < 0 every A_k, B_k and C_k and D itself are negated, so that D > 0
+and every edge value is positive inside the triangle. Culled and zero-area
+triangles still consume their component beats and pass through the block as
+an empty triangle (no descriptor).
+
+Fill rule
+~~~~~~~~~
+
+After normalization, edge k is a top or left edge when A_k > 0, or A_k = 0 and
+B_k > 0. In y-down screen coordinates these are the left edges and the
+horizontal edges with the interior below them. A pixel centre is inside edge
+k when E_k > 0, or E_k = 0 and edge k is top-left. An edge shared by two
+triangles has opposite (A, B) in the two, so a pixel centre on it is covered by
+exactly one of them.
+
+Bounding box and scissor
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The candidate pixels are those whose centres lie within the vertices' box:
+px from ceil((min x - 128) / 256) to floor((max x - 128) / 256), and py alike.
+The range is intersected with the scissor rectangle (``sx_min`` to ``sx_max``,
+``sy_min`` to ``sy_max``, inclusive, each 0 to 16383). An empty intersection
+makes the triangle empty. The walk covers every quad (qx, qy) = (px >> 1,
+py >> 1) that meets the clipped range.
+
+A fragment is covered when its centre is inside all three edges and its pixel
+lies inside the scissor rectangle. A quad is issued when at least one of its
+four fragments is covered. Its uncovered fragments (helper pixels) still get
+interpolated attributes.
+
+Edge values
+~~~~~~~~~~~
+
+E_k is evaluated exactly at every pixel centre of the walk. With pixel centres
+below 2^22, |E_k| < 2^48, so a 50-bit two's complement value holds it.
+
+Reciprocal of the doubled area
+------------------------------
+
+Following section 2.3 of the barycentric interpolation paper, the significand
+of D is split into a 6-bit segment index and a remainder, the reciprocal of the
+significand is a quadratic per segment and the exponent is handled apart.
+
+.. code-block:: none
+
+   n  = position of the leading one of D             0 to 48
+   F  = (D << (48 - n)) mod 2^48                     48-bit fraction
+   i  = F[47:42]                                     segment, 6 bits
+   t  = F[41:25]                                     remainder, 17 bits
+   Y  = c0[i] - ((c1[i] * t) >> 17) + ((c2[i] * ((t * t) >> 17)) >> 17)
+
+All terms are unsigned integers. c0 is at most 25 bits, c1 19 bits and c2 14
+bits. Y approximates 2^24 / (1 + F / 2^48) and lies in (2^23, 2^24], so the
+reciprocal is 1 / D = Y x 2^(-24 - n). The 64 coefficient triples are written
+by ``model/gen_rcp_table.py`` into ``model/tsi_rcp_table.svh``, which the model
+and the RTL both include. The generator also checks the whole table against
+the exact reciprocal and prints the largest error.
+
+Attribute setup
+---------------
+
+For each component the three FP32 inputs a0, a1 and a2 are mapped as above
+and the coefficients are:
+
+.. code-block:: none
+
+   base = RNE24(a0)          the sign of a zero a0 is kept
+   d1   = RNE24(a1 - a0)     exact difference, rounded once
+   d2   = RNE24(a2 - a0)
+
+A record of one component is base, d1 and d2, 72 bits.
+
+Barycentric weights
+-------------------
+
+The weights of a fragment are w1 = E_1 / D and w2 = E_2 / D, formed from the
+edge value and the reciprocal:
+
+.. code-block:: none
+
+   E = 0:  w = +0
+   k  = position of the leading one of |E|           0 to 47
+   Es = |E| >> (k - 17)  if k >= 17, else |E| << (17 - k)     18 bits, truncated
+   P  = Es * Y                                       2^40 < P < 2^42
+   L  = 41 if P[41] else 40
+   significand = P[L:L-16] rounded to nearest even on P[L-17] and the
+                 sticky OR of P[L-18:0]; a carry raises the exponent
+   exponent = L + k - n - 41 + 63                    14 to 111, never saturates
+   sign = sign of E
+
+The bits of |E| below Es are dropped without entering the sticky bit. The
+weights are exact to about 2^-16 relative and take any sign, since helper
+pixels lie outside the triangle.
+
+Interpolation
+-------------
+
+Each lane computes, for one fragment and one component:
+
+.. code-block:: none
+
+   r = RNE24(base + w1 * d1 + w2 * d2)
+
+The sum is exact before its single rounding, with no intermediate rounding of
+the products. An exact zero sum gives +0. A sum that is not zero but rounds
+below 2^-62 gives a zero of its own sign.
+
+The varying port carries r widened to FP32 exactly: the sign is kept, a zero
+stays a signed zero, the exponent becomes e + 64 and the fraction is shifted
+left by 7 bits.
+
+Exact three-term sum
+~~~~~~~~~~~~~~~~~~~~
+
+The products have 34-bit significands and exponents from 2^-124 to 2^130, so
+a fixed window of about 90 bits anchored at the largest term does not give the
+exact sum in two cases: two terms that cancel while the third lies wholly or
+partly below the window, and two terms below the window whose exact sum
+decides the rounding direction. The lane therefore adds in two exact steps:
+
+1. The three terms are ordered by the position of their leading bit, X, Y, Z.
+   The pair that is added first is (X, Y) when their leading bits are at most
+   G bits apart, and (Y, Z) otherwise. Two terms that close are added exactly
+   in a window of G + 36 bits. When neither pair is close, no cancellation is
+   possible and Z only decides the sign of a sticky bit below Y.
+2. The exact pair sum S and the remaining term are added as a two-operand sum,
+   with S held whole in the window, so that at most one operand has bits below
+   the window. Its bits below the window form a sticky bit with that operand's
+   sign, which is enough for correct rounding. S = 0 passes the remaining term
+   through the rounder alone.
+
+The reference model computes the same result with a fixed-point sum 320 bits
+wide, with no case analysis.
+
+Storage and ordering
+--------------------
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+Bank b holds the components whose index has parity b. A bank is three 256x32
+macros (base, d1 and d2, 24 of 32 bits used). A triangle of n components takes
+ceil(n / 2) consecutive pairs of a ring of 256; component c of a triangle
+based at pair p is in bank c mod 2 at address (p + c / 2) mod 256. The store
+holds 16 triangles of 32 components or 64 of 8. Each bank has a two-entry
+write queue, and reads have priority over writes because the lane schedule
+is fixed once a descriptor is sent. Setup stalls while the queue of the bank
+it writes is full.
+
+Record store
+~~~~~~~~~~~~
+
+One 512-bit record is written per triangle, at the index of a 64-entry ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 12:0, 25:13
+     - qx_lo, qx_hi: first and last quad column of the clipped box
+   * - 38:26, 51:39
+     - qy_lo, qy_hi: first and last quad row
+   * - 65:52, 79:66
+     - sx_min, sx_max: scissor columns in pixels
+   * - 93:80, 107:94
+     - sy_min, sy_max: scissor rows in pixels
+   * - 132:108, 157:133, 182:158
+     - A0, A1, A2 (25-bit signed, normalized)
+   * - 207:183, 232:208, 257:233
+     - B0, B1, B2
+   * - 306:258, 355:307, 404:356
+     - C0, C1, C2 (49-bit signed)
+   * - 407:405
+     - top-left flag of edges 0, 1, 2
+   * - 432:408
+     - reciprocal significand Y (25 bits)
+   * - 438:433
+     - reciprocal exponent n (6 bits)
+   * - 454:439
+     - triangle ID
+   * - 459:455
+     - component count minus one
+   * - 467:460
+     - first coefficient pair
+   * - 468
+     - empty: culled, zero area or outside the scissor
+   * - 511:469
+     - zero
+
+Ordering rules
+~~~~~~~~~~~~~~
+
+Setup allocates a record entry and ceil(n / 2) coefficient pairs when it
+accepts a header, and holds ``tri_ready`` low while either ring is short. It
+commits a triangle, by writing its record, only after the last coefficient
+write of that triangle has left its bank queue. The tile scan starts only
+committed triangles, in order, so no lane reads a coefficient before it is
+written. Every triangle, empty ones too, sends a retire marker behind its last
+quad. When the marker passes the lane read stage, the triangle's record entry
+and coefficient pairs are freed. An empty triangle's marker takes no lane
+cycle.
+
+Tile scan
+---------
+
+The scan visits the quads of the clipped box tile by tile. Tiles are 8x8
+pixels (4x4 quads) aligned to multiples of 8. Tiles are visited in rows from
+top to bottom and left to right within a row, and the quads of a tile in the
+same order. One quad is tested per cycle. Covered quads leave in this order,
+which is the order of the descriptors.
+
+Issue and lane schedule
+-----------------------
+
+The coefficient read stream runs ahead of the lanes in component order across
+quads. Each bank has a two-entry holding queue, so the first two components of
+the next quad are read while the last ones of the current quad are in use.
+``quad_valid`` rises one cycle before the current quad's last operand load,
+once the next quad's weights are complete and its first two components are
+held. A launcher that stays ready then takes a quad every 4n / LANES cycles.
+``quad_ready`` low holds back only reads for a quad not yet transferred,
+beyond its first two components. Reads for a transferred quad always run,
+ahead of setup writes.
+
+Latency
+~~~~~~~
+
+Let the descriptor transfer be at clock edge 0. Fragments 0 and 1 of component
+0 enter lane stage s1 at edge 1 and fragments 2 and 3 at edge 2. The lane has
+S stages, so the last result of the beat is in s{S} at edge S + 1. The varying
+port register of ``tsi_vary_pack`` takes the whole beat, widened to FP32, at
+edge S + 2, and the launcher samples the first beat at edge S + 3. Later beats
+follow every 4 / LANES cycles in component order. The count is the same for
+every quad because the lane schedule starts at the transfer and nothing can
+hold it. S is fixed by the lane's cut and stated in :doc:`interface`; the
+requirement is at most 14.
+
+Clocks and resets
+-----------------
+
+``clk`` (909 ps) clocks the whole datapath. ``ring_clk`` (4 ns, asynchronous
+to ``clk``) clocks the ring node's ring side. Control state (valid bits,
+pointers, counters, state machines, configuration and ring registers) has a
+synchronous reset from ``tsi_reset_sync`` in its own domain, because ASAP7
+scan flops have no asynchronous reset. Datapath registers have none.
+
+A core reset alone (``rst_n`` low while ``ring_rst_n`` stays high) drops
+every triangle, quad and varying in flight and holds ``tri_ready``,
+``quad_valid`` and ``vary_valid`` low. When it ends, the core requests its
+configuration from the ring side, which answers from a copy frozen at the
+request; ``tri_ready`` rises only after the configuration is loaded. The first
+beat accepted after a core reset is a header. Primitive assembly must be reset
+with ``rst_n``, or abandon a triangle that it was sending.
+
+A ring reset alone returns the ring registers to their defaults, holds
+``ring_out_valid`` low and ignores ``ring_in_valid``. The core keeps running
+and loads the default configuration through the same transfer at its next
+triangle boundary.
+
+Configuration
+-------------
+
+The ring side owns the registers listed in :doc:`interface`. The core keeps a
+shadow copy of the configuration, loaded by a four-phase request and
+acknowledge handshake across the domains, and applies it at triangle
+boundaries only. A ring write, a ring reset and a core's reload request each
+start a transfer. The ring side keeps snapshots of the counters and the
+status, refreshed by the same kind of handshake, so a ring read never waits
+on the core.
+
+Test
+----
+
+Every flop is a scan flop (SDFH, inverting), stitched by location within one
+clock domain, so no chain crosses between ``clk`` and ``ring_clk``. Scan shift
+runs at 10 ns on both clocks with ``scan_en`` held at 1. Clock gates take
+``scan_en`` as their test enable.
