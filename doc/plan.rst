@@ -216,11 +216,16 @@ significand is a quadratic per segment and the exponent is handled apart.
    Y  = c0[i] - ((c1[i] * t) >> 17) + ((c2[i] * ((t * t) >> 17)) >> 17)
 
 All terms are unsigned integers. c0 is at most 25 bits, c1 19 bits and c2 14
-bits. Y approximates 2^24 / (1 + F / 2^48) and lies in (2^23, 2^24], so the
-reciprocal is 1 / D = Y x 2^(-24 - n). The 64 coefficient triples are written
-by ``model/gen_rcp_table.py`` into ``model/tsi_rcp_table.svh``, which the model
-and the RTL both include. The generator also checks the whole table against
-the exact reciprocal and prints the largest error.
+bits. Y lies in (2^23, 2^24], so the reciprocal is 1 / D = Y x 2^(-24 - n).
+
+The 64 coefficient triples are written by ``model/gen_rcp_table.py`` into the
+package ``tsi_rcp_pkg`` (``rtl/tsi_rcp_pkg.sv``), whose function ``rcp_coef``
+returns {c0, c1, c2} from a case statement, so that it synthesizes to a ROM.
+The model and the RTL both import it. The generator checks every pair (i, t)
+against 2^24 / (1 + (i + t / 2^17) / 64) and fails if Y leaves (2^23, 2^24]
+or the error exceeds 3 x 2^-24. The largest error is 2.94 x 2^-24. Dropping
+F[24:0] adds at most 2 x 2^-24, so Y is within 5 x 2^-24 of
+2^24 / (1 + F / 2^48).
 
 Attribute setup
 ---------------
@@ -240,7 +245,8 @@ Barycentric weights
 -------------------
 
 The weights of a fragment are w1 = E_1 / D and w2 = E_2 / D, formed from the
-edge value and the reciprocal:
+edge value and the reciprocal. E_1 and E_2 are the exact edge values of the
+normalized edges, never values biased for the fill rule.
 
 .. code-block:: none
 
@@ -353,6 +359,10 @@ One 512-bit record is written per triangle, at the index of a 64-entry ring.
      - empty: culled, zero area or outside the scissor
    * - 511:469
      - zero
+
+Bit 405 + k is the top-left flag of edge k. The record of an empty triangle
+holds its triangle ID, component count, first coefficient pair and the empty
+bit, and every other field is zero.
 
 Ordering rules
 ~~~~~~~~~~~~~~

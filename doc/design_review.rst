@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan. A second set of cases was raised later against the
+same plan. Every finding below is folded into :doc:`plan` and
+:doc:`interface`. The last column names the test or run in this repository
+that covers it, and its state.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - ``quad_ready`` registered at the boundary: a launcher that stays
+       ready takes a descriptor twice, and one that drops ready loses a
+       descriptor whose varyings still arrive.
+     - high
+     - ``quad_ready`` feeds the next state of ``quad_valid``, the
+       ``quad_data`` load enable and the transfer flop directly; it is the
+       one input without a capture flop.
+     - bench runs ``ready_high``, ``ready_random``, ``ready_toggle``
+   * - DR-2
+     - Back-to-back eight-component quads at LANES = 2 take 17 or 18 cycles,
+       so throughput falls to 259 or 244 million fragments per second.
+     - high
+     - ``quad_valid`` rises one cycle before the last operand load of the
+       current quad; each bank has a two-entry holding queue.
+     - bench run ``workload``: ``FIGURE fragments_per_kcycle`` and the
+       no-bubble assertion
+   * - DR-3
+     - Stopping the whole read stream while ``quad_ready`` is low starves
+       the quad already in the lanes.
+     - high
+     - Ready low holds back only reads for a quad not yet transferred,
+       beyond its first two components.
+     - bench run ``ready_drop``
+   * - DR-4
+     - A lane stage that only copies into the per-lane clones keeps 600 ps of
+       slack, so the 80 ps stage balance cannot be met.
+     - high
+     - Operand select, Booth recoding and exponent sums sit in front of the
+       clone registers; FP24 to FP32 moves into the varying port register.
+     - ``scripts/stage_balance.tcl`` on the placed database
+   * - DR-5
+     - The per-cycle budget of 770 ps ignored scan flops, setup, skew and
+       OCV; the typical-only SRAM views hide a 310 ps read at SS.
+     - medium
+     - RTL cut to about 670 ps between flops and 445 ps after an SRAM read;
+       the SDC derates the macros by the kit's SS to TT and FF to TT
+       ratios.
+     - placed timing at SS; sign-off checks ``sdc`` and ``exceptions``
+   * - DR-6
+     - The kit's 256x32 model ORs each write into the old word, and the
+       64x256 macro has only an empty stub.
+     - medium
+     - The project's own models of both macros overwrite, and give read
+       data only in the cycle after a read.
+     - bench run ``coef_reuse`` (80 triangles of 8 components)
+   * - DR-7
+     - A core reset alone waits for a configuration reload that only the
+       ring side starts, so ``tri_ready`` never rises.
+     - medium
+     - The core requests the reload after every core reset; the ring
+       answers from a copy frozen at the request.
+     - bench run ``resets``
+   * - DR-8
+     - With a0 = 2^-30, deltas of 2^62 and weights of -256 and +256, the
+       products cancel and a 90-bit window returns zero.
+     - medium
+     - The lane adds the closest pair exactly first, so the third term
+       reaches the rounder whole.
+     - model case file ``tests/cases/fused_sum.txt``; lane unit bench;
+       bench run ``fp_specials``
+   * - DR-9
+     - The latency table followed fragments 0 and 1 only; fragments 2 and 3
+       enter one cycle later.
+     - medium
+     - Latency counted on the whole beat: first beat at edge 11 with eight
+       lane stages.
+     - every bench run prints ``FIGURE latency_cycles``; locked goals on
+       its maximum and spread
+   * - DR-10
+     - A synchronous reset on every flop costs a gate before each data flop
+       and loads the reset synchronizer with thousands of sinks.
+     - medium
+     - Only control state is reset.
+     - four-state Icarus simulation ``scripts/xcheck`` (not yet written)
+
+Cases raised later
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - Products cancel exactly while the base lies partly below a 90-bit
+       window (base 2^-25 (1 + 2^-16), products of +/-2^59): the window is
+       not zero, so its last bit is lost.
+     - medium
+     - Exact pair sum first; the base is never truncated when the pair
+       cancels.
+     - model case file; lane unit bench; bench run ``fp_specials``
+   * - R2-2
+     - After a core reset in mid-triangle the sender resumes with a
+       component beat, which is framed as a header.
+     - medium
+     - The first beat accepted after a core reset is a header, and the
+       sender must restart its triangle (stated in :doc:`plan`).
+     - bench run ``resets``
+   * - R2-3
+     - Two opposite terms below the window decide the rounding direction,
+       but ORed sticky bits cannot tell 2^-50 from 2^-52.
+     - medium
+     - At most one operand is ever below the rounding window, so its
+       sticky bit carries that operand's sign.
+     - model case file; lane unit bench
