@@ -9,8 +9,8 @@ Ports
 
 Every output is driven by a flop and every input is captured in a flop, with
 one exception: ``quad_ready`` goes straight into the next state of
-``quad_valid``, the load enable of ``quad_data`` and the transfer flop, because
-the block must know of a transfer at the edge where it happens.
+``quad_valid`` and the transfer flop, because the block must know of a
+transfer at the edge where it happens.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +200,10 @@ Quad descriptor
      - zero
 
 Fragment i of quad (qx, qy) is pixel (2 qx + (i mod 2), 2 qy + (i / 2)).
+``quad_valid`` is low for at least one cycle after every transfer, and
+``quad_data`` changes only while ``quad_valid`` is low. With ``quad_ready``
+high, quads of n >= 2 components are transferred every 2n cycles when they
+are ready.
 Descriptors leave in triangle order and, within a triangle, in the tile scan
 order of :doc:`plan`. Culled, zero-area and fully clipped triangles, and
 triangles that cover no pixel centre, produce no descriptor.

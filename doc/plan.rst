@@ -360,6 +360,11 @@ One 512-bit record is written per triangle, at the index of a 64-entry ring.
    * - 511:469
      - zero
 
+A read accepted at edge e is applied to the macros at that edge. ``rr_rdata``
+loads at e + 1 and ``rr_rvalid`` is high in the cycle after. ``rr_ready`` is
+low for the one cycle in between, and a write offered with an accepted read
+waits.
+
 Bit 405 + k is the top-left flag of edge k. The record of an empty triangle
 holds its triangle ID, component count, first coefficient pair and the empty
 bit, and every other field is zero.
@@ -399,6 +404,40 @@ held. A launcher that stays ready then takes a quad every 4n / LANES cycles.
 beyond its first two components. Reads for a transferred quad always run,
 ahead of setup writes.
 
+``tsi_issue`` keeps three queues. A quad enters a two-entry quad queue
+(descriptor and weights) and a four-entry read queue (first pair and
+component count). A retire marker enters a four-entry marker queue, tagged
+with the number of quads taken before it, so markers never cost a read cycle.
+
+The read stream issues one read per cycle. The request is registered in
+``cr_valid``, the macro takes the address at the next edge, and the bank's
+holding queue captures the data at the edge after that. A holding entry is
+reserved from the request until the lanes release it, so a read is issued
+only when its bank has a free entry or frees one in that cycle.
+
+The descriptor and the weights of fragments 0 and 1 are loaded into the offer
+registers in every cycle in which ``quad_valid`` could rise. The weights of
+fragments 2 and 3 are loaded in the cycle after the transfer. The lanes read
+the holding-queue heads and these registers directly. Component c is taken
+in the two cycles that follow the first 2c cycles after the transfer, from
+the head of bank c mod 2, which is released after its second cycle.
+
+A quad of two or more components follows the previous one with no idle lane
+cycle when its weights reach ``tsi_issue`` at least five cycles before the
+lanes finish the previous quad and ``quad_ready`` stays high. One-component
+quads are limited by the bank 0 holding queue to about one every three
+cycles, which is above the rate of ``tsi_bary`` (four cycles per quad).
+
+A marker is released once every quad taken before it has issued its last
+read, and ``free_valid`` is high in the cycle after the macro takes that
+address. ``lane_clk_en`` is high during a core reset, in every lane cycle and
+for eight cycles after the last one, so that the last result leaves s8 before
+the lane clock stops.
+
+LANES = 4 is not supported by ``tsi_issue`` and ``tsi_vary_pack``, where an
+assertion stops simulation. One component per cycle would need four
+components held before the transfer and three-entry holding queues.
+
 Latency
 ~~~~~~~
 
@@ -409,8 +448,8 @@ port register of ``tsi_vary_pack`` takes the whole beat, widened to FP32, at
 edge S + 2, and the launcher samples the first beat at edge S + 3. Later beats
 follow every 4 / LANES cycles in component order. The count is the same for
 every quad because the lane schedule starts at the transfer and nothing can
-hold it. S is fixed by the lane's cut and stated in :doc:`interface`; the
-requirement is at most 14.
+hold it. The lane has eight stages, so the first beat is sampled at edge 11
+at LANES = 2, against a requirement of at most 14.
 
 Clocks and resets
 -----------------

@@ -125,6 +125,26 @@ Weighted quads
      - 4 x 24
      - weights of fragments 0 to 3, fragment i in bits 24i+23:24i
 
+Coefficient read
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, to
+     - meaning
+   * - ``cr_valid``, ``cr_bank``, ``cr_addr``
+     - 1, 1, 8
+     - issue to coef store
+     - registered read request, always served ahead of a queued write
+   * - ``cr_data_even``, ``cr_data_odd``
+     - 72, 72
+     - coef store to issue
+     - macro read data laid out as ``cw_data``, defined only in the cycle
+       after the read
+
 Lanes
 -----
 
@@ -162,7 +182,13 @@ and the per-lane registers are the clones that drive the datapath.
 
 The lane has eight stages, s1 to s8, and no stall. With LANES = 2, lane j
 takes fragment j in the first cycle of a component and fragment j + 2 in the
-second.
+second. On the issue side the signals are ``lane_valid``, ``lane_coef_even``,
+``lane_coef_odd``, ``lane_coef_sel``, ``lane_wpair_a`` and ``lane_wpair_b``
+(LANES x 48 bits; lane j takes bits 48j+47:48j, fragment j in a and j + 2 in
+b), ``lane_wpair_sel`` and ``lane_clk_en``, which enables the lane clock
+gate. ``lane_out_valid`` and ``lane_out_result`` (LANES and LANES x 24 bits)
+carry the results to the varying pack. Note that ``qw_ready`` depends on
+``qw_retire`` without a register.
 
 Configuration and counters
 --------------------------

@@ -1,0 +1,401 @@
+Lonavala-TSI physical plan
+==========================
+
+Lonavala-TSI is built as one flat ASAP7 hard macro. Triangles enter on the
+north edge and quads and varyings leave on the south edge, so the record store
+sits in the two north corners, the coefficient banks in the two south corners,
+and the datapath runs down the middle between them. This page derives the
+outline, the placement of macros and pins, the power grid, the clock tree and
+the timing budgets that ``constraints/`` and ``flow/`` implement.
+
+Outline
+-------
+
+The core holds the synthesized cells and the eight macros at 54% utilization.
+The die is about 1.5 times as wide as it is high. Its height is a multiple of
+4.32 um (16 rows of 0.270 um and 90 M4 tracks of 0.048 um), so that a macro
+placed flush with the top of the core has its M4 pins on track. Its width is a
+multiple of 0.432 um (8 sites and 9 M5 tracks) and is chosen after the height
+to bring the utilization to 54%. The core stands 2.16 um inside the die on
+every side (8 rows and 45 M4 tracks), so that the outer rails keep their vias
+to the straps and the corner macros stay on track.
+
+The macro area is 6 x 8.36 x 42.0 um plus 2 x 33.25 x 46.8 um, which is
+5,218.9 um2. With A the synthesized cell area and m = 2.16 um, the die height h
+solves (1.5 h - 2m)(h - 2m) = (A + 5,218.9) / 0.54.
+
+.. list-table:: Outline from the first full synthesis
+   :header-rows: 1
+
+   * - item
+     - value
+   * - synthesized cell area
+     - OUTLINE_CELLS
+   * - core area at 54%
+     - OUTLINE_CORE
+   * - die
+     - OUTLINE_DIE
+   * - aspect
+     - OUTLINE_ASPECT
+   * - starting utilization
+     - OUTLINE_UTIL
+
+Macros
+------
+
+Every fakeram macro has all its pins on its left edge on M4 and blocks M1 to
+M4 only. A macro on the west side is therefore mirrored (MY), which turns its
+pins to the east, and a macro on the east side is placed as drawn, so that all
+pins face the centre of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - orientation
+   * - record store, low half (``g_half[0]``)
+     - north-west corner, flush with the top and left core edges
+     - MY
+   * - record store, high half (``g_half[1]``)
+     - north-east corner, flush with the top and right core edges
+     - R0
+   * - coefficient bank 0 (``g_bank[0]``, base, d1, d2)
+     - south-west corner, in a row from the corner inwards
+     - MY
+   * - coefficient bank 1 (``g_bank[1]``, base, d1, d2)
+     - south-east corner, in a row from the corner inwards
+     - R0
+
+Each macro keeps a 2 um halo, in which no row runs. In front of the pins of
+every bank macro there is a channel of 6.048 um (14 steps of 0.432 um) under a
+soft placement blockage. The placer leaves the channel to the wires from the
+pins, and repair can still put buffers there. Within a bank the macros hold
+base, d1 and d2 from the corner inwards, so the d2 macro of each bank faces the
+lanes.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - span
+   * - north
+     - ``tri_valid``, ``tri_data``, ``tri_ready``
+     - 60 um centred on the edge, between the record macros
+   * - south
+     - ``quad_*``, ``vary_*``
+     - 80 um centred on the edge, between the coefficient banks
+   * - south
+     - ``clk``
+     - the middle of the edge, on M5
+   * - west
+     - ``rst_n``, ``ring_*``, ``scan_*``
+     - between the top of bank 0 and the bottom of the low record macro, each
+       less its halo
+   * - east
+     - none
+     -
+
+Pins on the north and south edges are on M5 and those on the west edge on M4,
+at least two tracks apart. The west edge takes 150 pins, which need 14.4 um at
+a pitch of 0.096 um. PINS_WEST
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row boundary
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps across the core and over the macros, which reach their M4
+       supply rails
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 12.0
+     - top mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 12.0
+     - top mesh and the block's supply pins
+
+Signals stay on M1 to M7. The M5 straps connect to M8 through stacked vias and
+M8 to M9 directly. The via arrays that pdngen generates by default break the
+deck's cut spacing, so the M5 to M8 stack uses a cut pitch of 0.078 um (46 nm
+between V6 and V7 cuts, against 45 nm) and M8 to M9 a cut pitch of 0.114 um
+(74 nm between V8 cuts). Over each macro the M5 straps land on all 56 of its M4
+rails of each supply.
+
+The static drop must stay under 3% of the supply, which is 19 mV at 0.63 V.
+The macros take 22 mW (2 mW for each 256x32 and 5 mW for each 64x256). The
+M9 mesh has a strap of each supply every 12 um, and M8 crosses it every 12 um,
+so no cell lies more than about 6 um from a mesh crossing. IR_ESTIMATE
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge, and its tree is rooted at the
+die centre, so the trunk runs straight north on M5 with double width and
+spacing. The tree uses LVT buffers (BUFx12 at the trunk), and the clock wires
+are estimated with the M5 resistance of 19 ohm/um in place of the platform's
+51 ohm/um. The target is 300 ps of insertion at SS, against the cap of 350 ps
+measured to every sink, the macro clock pins included, and 40 ps of skew.
+The SRAM clock pins are taken off the net before the tree is built and hung on
+the register tree afterwards, so that they are balanced with the flops that
+launch and capture their data. Clock gates are ICGx2 cells behind
+``tsi_clock_gate``, with ``scan_en`` on their test enable.
+
+``ring_clk`` enters on the west edge and has a tree of its own for the ring
+node's registers. It has no insertion cap, because the ring ports have 1.6 ns
+budgets against a 4 ns period.
+
+After the tree is built, ``::clock_tree_built`` is set and the SDC is read
+again, so that the port budgets count from the mean clock arrival at the
+registers, and timing is then repaired with propagated clocks.
+
+Timing budgets
+--------------
+
+All budgets are at SS (0.63 V, 100 C) with 5% on-chip variation on every cell
+and net. A scan flop (SDFHx1, LVT) takes about 86 ps from clock to QN at a
+20 to 40 ps slew and 6 fF, and needs about 25 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - derivation
+   * - register to register
+     - about 680 ps of logic and wire
+     - (909 - 30 uncertainty - 40 skew - 30 setup) / 1.05 - 86
+   * - SRAM read to register
+     - about 430 ps
+     - (909 - 30 - 40 - 30 - 353 derated read) / 1.05
+   * - ``tri_*`` input to register
+     - about 385 ps
+     - (909 - 450 - 30 - 25) / 1.05
+   * - ``quad_ready`` to the ``quad_valid`` next state
+     - about 470 ps
+     - (909 - 360 - 30 - 25) / 1.05
+   * - register to ``tri_ready``
+     - about 320 ps
+     - (909 - 450 - 30) / 1.05 - 86
+   * - register to ``quad_*`` and ``vary_*``
+     - about 405 ps
+     - (909 - 360 - 30) / 1.05 - 86
+   * - ring ports
+     - about 2.2 ns
+     - (4000 - 1600 - 100 - 25) / 1.05
+   * - ``rst_n``, ``ring_rst_n`` to the first synchronizer stage
+     - 909 ps
+     - one core period, by set_max_delay
+   * - crossings between ``clk`` and ``ring_clk``
+     - 909 ps
+     - one core period, by set_max_delay
+
+The crossings are bounded to one core period so that data held under a
+request and acknowledge handshake settles well before the two synchronizer
+stages of its qualifier. Hold is checked at FF (0.77 V, 0 C) with 10 ps of
+uncertainty. Each fakeram input needs 50 ps of hold from the macro's own clock
+pin, which takes a few hold buffers on every macro input.
+
+The placed design is held to a worst setup slack of -45 ps at SS before the
+clock tree, with scan flops, clock gates, variation and uncertainty in place.
+In ``tsi_lane`` and ``tsi_bary`` the worst slack of each pipeline stage must
+lie within 80 ps of the worst stage, and no register there drives more than
+32 sinks.
+
+Memory derates
+--------------
+
+The fakeram views are characterized at the typical corner only (218 ps from
+clock to read data at 0.7 V, 25 C). The SDC scales the macros' delays and
+checks by the ratio that the kit's own cells show between corners. The
+comparable cells are the clock-to-output arcs of the kit's flops, and the
+ratios below are means over the whole delay table (7 slews by 7 loads) of the
+Liberty files of each flavour.
+
+.. list-table:: Measured corner ratios, DFFHQNx1 clock to QN
+   :header-rows: 1
+
+   * - flavour
+     - SS / TT
+     - FF / TT
+   * - SRAM
+     - 1.540 (1.388 to 1.648)
+     - 0.684 (0.650 to 0.710)
+   * - LVT
+     - 1.438 (1.376 to 1.515)
+     - 0.735 (0.703 to 0.763)
+   * - RVT
+     - 1.489 (1.414 to 1.585)
+     - 0.705 (0.673 to 0.731)
+
+The SRAM flavour is used, because it is the kit's flavour for memory devices
+and it gives the wider spread. The 5% variation is applied on top of the ratio,
+since an instance derate replaces the global one. Sign-off requires at least
+10% each way on an instance with a typical view only, and no derate that makes
+a path easier, so the side of each corner that the ratio does not cover is set
+to 10%.
+
+.. list-table:: Derates on the fakeram cells
+   :header-rows: 1
+
+   * - role
+     - early delay
+     - late delay
+     - setup check
+     - hold check
+   * - slow
+     - 0.90
+     - 1.62 (1.540 x 1.05, a read of 353 ps)
+     - 1.54
+     - 1.54
+   * - typical
+     - 0.90
+     - 1.10
+     - 1.00
+     - 1.00
+   * - fast
+     - 0.65 (0.684 x 0.95, a read of 142 ps)
+     - 1.10
+     - 1.00
+     - 1.00
+   * - flow session with both corners
+     - 0.65
+     - 1.62
+     - 1.54
+     - 1.54
+
+Sign-off passes the role of each corner in ``SIGNOFF_ROLE``. The flow loads
+the slow and fast libraries in one session, in which a derate cannot differ by
+corner, so it takes the worse value of each column.
+
+Scan
+----
+
+After the floorplan every flop is replaced by the scan flop of the same drive
+and threshold (DFFHQN by SDFH), with SE on ``scan_en``. After global placement
+the chains are stitched by location. The ``clk`` flops are split into 23 bands
+of equal count by height, and each band becomes one chain that runs east along
+its lower half and back west along its upper half, so that both ends lie near
+the scan pins on the west edge. The ``ring_clk`` flops form chain 23. The band
+of each height goes to the scan pin of the same rank, counted from the south.
+SDFHx1 has only QN, so shifted data inverts at every flop. No chain ends on the
+first stage of a synchronizer. Such a flop at the end of a chain is swapped
+with the last other flop of the chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 22
+     - ``clk``
+     - CHAINS_CORE
+   * - 23
+     - ``ring_clk``
+     - CHAINS_RING
+
+The flow's own SDC (``constraints/flow.sdc``) times the functional clocks with
+``scan_en`` free and the scan ports constrained, so that repair also covers the
+shift paths. The functional and shift modes of sign-off hold ``scan_en`` at 0
+and 1 by case analysis.
+
+Flow
+----
+
+Synthesis runs in ORFS, and every later stage is a Tcl script of plain
+OpenROAD commands in ``flow/`` that reads the previous database and writes its
+own under ``build/flow/results/``. A stage is run again only when the content
+of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - output
+   * - synthesis
+     - ``flow/config.mk`` (ORFS)
+     - ``1_synth.v``
+   * - floorplan, macros, pins, taps
+     - ``flow/floorplan.tcl``
+     - ``2_1_floorplan.odb``
+   * - scan flops
+     - ``flow/scan_swap.tcl``
+     - ``2_2_scan_swap.odb``
+   * - power grid
+     - ``flow/pdn.tcl``
+     - ``2_3_pdn.odb``
+   * - tie cells, port buffers, global placement
+     - ``flow/global_place.tcl``
+     - ``3_1_global_place.odb``
+   * - scan chains
+     - ``flow/scan_stitch.tcl``
+     - ``3_2_scan_stitch.odb``
+   * - repair, detailed placement, timing repair
+     - ``flow/place.tcl``
+     - ``3_3_place.odb``
+
+Synthesis maps for the slow corner with LVT first and RVT and SLVT allowed,
+without the stock adder map, and keeps the hierarchy, so that every cell
+carries its unit's name. DFFHQx4 is barred, because it has no scan twin.
+Global placement is timing driven at a target density of 0.70. Setup is
+repaired at the slow corner and hold at the fast one.
+
+.. list-table:: Checks
+   :header-rows: 1
+
+   * - script
+     - holds
+   * - ``scripts/check_clones.py``
+     - every register that the RTL marks with keep in ``tsi_lane`` and
+       ``tsi_bary`` still has one flop per bit after synthesis
+   * - ``scripts/check_constraints.tcl``
+     - no unconstrained endpoint, no SDC query that matches nothing, every
+       macro fixed inside the core without overlap, every supply pin on its
+       net and the grid connected
+   * - ``scripts/check_floorplan.tcl``
+     - aspect within 0.05 of 1.5, starting utilization within 0.5 of 54%,
+       placed utilization at most 70%, macro corners and orientation, pins
+       facing the centre, bank channels of 6 +/- 0.5 um, nothing within 2 um
+       of a macro, the channel blockages, pin edges, signals up to M7, supply
+       pins on M9, 24 chains of at most 600 flops in their own domains
+   * - ``scripts/check_vt.tcl``
+     - SLVT at most 35% of the cells
+   * - ``scripts/check_fanout.tcl``
+     - no register of ``tsi_lane`` or ``tsi_bary`` drives more than 32 sinks,
+       counted through buffers and inverters
+   * - ``scripts/check_balance.tcl``
+     - at SS, each stage of ``tsi_lane`` and ``tsi_bary`` within 80 ps of the
+       worst stage of its unit
+
+``make flow-ci`` runs synthesis through the stitched global placement and the
+first three checks, and ``make check-placed`` the last four with the
+floorplan check on the placed database.
