@@ -288,21 +288,68 @@ The products have 34-bit significands and exponents from 2^-124 to 2^130, so
 a fixed window of about 90 bits anchored at the largest term does not give the
 exact sum in two cases: two terms that cancel while the third lies wholly or
 partly below the window, and two terms below the window whose exact sum
-decides the rounding direction. The lane therefore adds in two exact steps:
+decides the rounding direction. The lane is built so that neither can happen.
 
-1. The three terms are ordered by the position of their leading bit, X, Y, Z.
-   The pair that is added first is (X, Y) when their leading bits are at most
-   G bits apart, and (Y, Z) otherwise. Two terms that close are added exactly
-   in a window of G + 36 bits. When neither pair is close, no cancellation is
-   possible and Z only decides the sign of a sticky bit below Y.
-2. The exact pair sum S and the remaining term are added as a two-operand sum,
-   with S held whole in the window, so that at most one operand has bits below
-   the window. Its bits below the window form a sticky bit with that operand's
-   sign, which is enough for correct rounding. S = 0 passes the remaining term
-   through the rounder alone.
+Each term is held as a 34-bit magnitude m and a scale q, with value
++/-m x 2^(q - 158). A product has m = Mw x Md (2^32 to 2^34) and q = ew + ed.
+The base has m = Mb x 2^17 and q = eb + 62. A zero term has m = 0 and q = 0,
+below every nonzero scale. The terms are ordered by scale as x, y and z, ties
+broken by term number.
+
+Near case, q_x - q_y <= 34. The sum is formed in a 105-bit two's complement
+window whose bit j weighs 2^(q_x - 226 + j). x lies at bits 101 to 68 and y at
+bits 101 - d to 68 - d (d = q_x - q_y), so x + y is exact and a multiple of
+2^34 window units. z is shifted right by q_x - q_z, and its bits below the
+window form a sticky bit. z loses bits only when |z| < 2^33 units. If x + y is
+not zero, |x + y| >= 2^34 units, the round bit is at bit 16 or above, and every
+rounding boundary is a whole number of units, so the floor of the sum with the
+sticky bit rounds as the exact sum does. If x + y = 0, z alone is placed at
+bits 101 to 68 at its own scale and passes through the rounder exactly.
+
+Far case, q_x - q_y >= 35. |y + z| is less than one unit of the last bit of x,
+so the exact sum lies strictly between x and its neighbour on the side of the
+sign of y + z, and equals x when y + z = 0. x is placed alone in the window.
+When y + z opposes x, -1 is added in the last bit and the sticky bit is set;
+when it agrees, the sticky bit alone is set. The sign and zero of y + z come
+from a magnitude compare: |y| > |z| when q_y - q_z >= 2, and otherwise
+m_y x 2^(q_y - q_z) is compared with m_z. The same compare on x and y detects
+x + y = 0 in the near case when q_x - q_y <= 1.
+
+The magnitude is then taken (the one's complement of a negative window when
+the sticky bit is set), its leading zeros counted, and the significand
+normalized and rounded to nearest even on 17 bits. The exponent is
+q - 60 - count, plus one on a rounding carry. Saturation and flush are decided
+on the rounded value, and an exact zero gives +0. A gap of 34 is the smallest
+for which the far case holds, and it fixes the window at 105 bits: 34 bits of
+x, 34 bits of reach for y, 34 bits of margin for z, growth and a sign bit.
 
 The reference model computes the same result with a fixed-point sum 320 bits
 wide, with no case analysis.
+
+.. list-table:: Lane stages
+   :header-rows: 1
+
+   * - stage
+     - logic
+   * - s1
+     - operand select, Booth recoding of w1 and w2, term scales and their
+       differences
+   * - s2
+     - Booth partial products and compression; term order, pair choice,
+       shift amounts, z sticky mask
+   * - s3
+     - product carry-propagate adds; routing of x, y, z and of the compare
+       pair; z sticky bit
+   * - s4
+     - pair compare, alignment of y and z into the window, 3:2 compression
+   * - s5
+     - 105-bit window add; all-zero flags of each 8-bit block
+   * - s6
+     - conditional negate, leading-zero count tree
+   * - s7
+     - last count level, normalization, exponent and limit flags
+   * - s8
+     - round to nearest even, saturate, flush, result register
 
 Storage and ordering
 --------------------

@@ -1,0 +1,770 @@
+module tsi_lane (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        in_valid,
+  input  logic [71:0] coef_even,
+  input  logic [71:0] coef_odd,
+  input  logic        coef_sel,
+  input  logic [47:0] wpair_a,
+  input  logic [47:0] wpair_b,
+  input  logic        wpair_sel,
+  output logic        out_valid,
+  output logic [23:0] out_result
+);
+
+  // terms are numbered 0 (base), 1 (w1 d1) and 2 (w2 d2). Each is held as a
+  // 34-bit magnitude whose least significant bit weighs 2^(scale - 158).
+
+  function automatic logic [33:0] majority(input logic [33:0] a, input logic [33:0] b,
+                                           input logic [33:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // kogge-stone carries from registered half sums and the generates of the
+  // first level (spans of two bits)
+  function automatic logic [33:0] carry_add(input logic [33:0] half,
+                                            input logic [33:0] pair_generate);
+    logic [33:0] generate_bits;
+    logic [33:0] propagate;
+    generate_bits = pair_generate;
+    propagate = half & {half[32:0], 1'b0};
+    for (int span = 2; span < 34; span = span * 2) begin
+      for (int i = 33; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate[i] & generate_bits[i-span]);
+        propagate[i] = propagate[i] & propagate[i-span];
+      end
+    end
+    return half ^ {generate_bits[32:0], 1'b0};
+  endfunction
+
+  function automatic logic [7:0] pick_gap(input logic [2:0] upper, input logic [2:0] lower,
+                                          input logic [7:0] gap_10, input logic [7:0] gap_20,
+                                          input logic [7:0] gap_01, input logic [7:0] gap_21,
+                                          input logic [7:0] gap_02, input logic [7:0] gap_12);
+    return ({8{upper[1] & lower[0]}} & gap_10)
+         | ({8{upper[2] & lower[0]}} & gap_20)
+         | ({8{upper[0] & lower[1]}} & gap_01)
+         | ({8{upper[2] & lower[1]}} & gap_21)
+         | ({8{upper[0] & lower[2]}} & gap_02)
+         | ({8{upper[1] & lower[2]}} & gap_12);
+  endfunction
+
+  // valid pipeline
+
+  logic s1_valid;
+  logic s2_valid;
+  logic s3_valid;
+  logic s4_valid;
+  logic s5_valid;
+  logic s6_valid;
+  logic s7_valid;
+  logic s8_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
+      s7_valid <= 1'b0;
+      s8_valid <= 1'b0;
+    end else begin
+      s1_valid <= in_valid;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
+      s6_valid <= s5_valid;
+      s7_valid <= s6_valid;
+      s8_valid <= s7_valid;
+    end
+  end
+
+  // s1: operand select, booth recoding, exponent sums
+
+  logic [71:0] coef;
+  logic [47:0] weights;
+  logic [23:0] base;
+  logic [1:0][23:0] delta;
+  logic [1:0][23:0] weight;
+
+  assign coef = coef_sel ? coef_odd : coef_even;
+  assign weights = wpair_sel ? wpair_b : wpair_a;
+  assign base = coef[23:0];
+  assign delta[0] = coef[47:24];
+  assign delta[1] = coef[71:48];
+  assign weight[0] = weights[23:0];
+  assign weight[1] = weights[47:24];
+
+  logic [1:0][16:0] multiplicand;
+  logic [1:0][8:0] booth_one;
+  logic [1:0][8:0] booth_two;
+  logic [1:0][7:0] booth_negative;
+
+  // a zero exponent is a zero whatever the fraction
+  for (genvar p = 0; p < 2; p++) begin : recode
+    logic [18:0] multiplier;
+
+    assign multiplier = {1'b0, {17{weight[p][22:16] != 7'd0}} & {1'b1, weight[p][15:0]}, 1'b0};
+    assign multiplicand[p] = {17{delta[p][22:16] != 7'd0}} & {1'b1, delta[p][15:0]};
+
+    for (genvar i = 0; i < 9; i++) begin : digit
+      assign booth_one[p][i] = multiplier[2*i+1] ^ multiplier[2*i];
+      assign booth_two[p][i] = (multiplier[2*i+2] & ~multiplier[2*i+1] & ~multiplier[2*i])
+                             | (~multiplier[2*i+2] & multiplier[2*i+1] & multiplier[2*i]);
+    end
+
+    for (genvar i = 0; i < 8; i++) begin : sign
+      assign booth_negative[p][i] = multiplier[2*i+2];
+    end
+  end
+
+  logic [2:0] term_zero;
+  logic [2:0] term_sign;
+  logic [2:0][7:0] scale;
+
+  assign term_zero[0] = base[22:16] == 7'd0;
+  assign term_zero[1] = weight[0][22:16] == 7'd0 || delta[0][22:16] == 7'd0;
+  assign term_zero[2] = weight[1][22:16] == 7'd0 || delta[1][22:16] == 7'd0;
+  assign term_sign[0] = base[23];
+  assign term_sign[1] = weight[0][23] ^ delta[0][23];
+  assign term_sign[2] = weight[1][23] ^ delta[1][23];
+  assign scale[0] = term_zero[0] ? 8'd0 : {1'b0, base[22:16]} + 8'd62;
+  assign scale[1] = term_zero[1] ? 8'd0 : {1'b0, weight[0][22:16]} + {1'b0, delta[0][22:16]};
+  assign scale[2] = term_zero[2] ? 8'd0 : {1'b0, weight[1][22:16]} + {1'b0, delta[1][22:16]};
+
+  // ties are ordered by term number, so the order is total
+  logic [8:0] difference_10;
+  logic [8:0] difference_20;
+  logic [8:0] difference_21;
+
+  assign difference_10 = {1'b0, scale[1]} - {1'b0, scale[0]};
+  assign difference_20 = {1'b0, scale[2]} - {1'b0, scale[0]};
+  assign difference_21 = {1'b0, scale[2]} - {1'b0, scale[1]};
+
+  logic [1:0][8:0] s1_booth_one;
+  logic [1:0][8:0] s1_booth_two;
+  logic [1:0][7:0] s1_booth_negative;
+  logic [1:0][16:0] s1_multiplicand;
+  logic [16:0] s1_base_significand;
+  logic [2:0] s1_term_zero;
+  logic [2:0] s1_term_sign;
+  logic [2:0][7:0] s1_scale;
+  logic [7:0] s1_gap_10;
+  logic [7:0] s1_gap_20;
+  logic [7:0] s1_gap_21;
+  logic [7:0] s1_gap_01;
+  logic [7:0] s1_gap_02;
+  logic [7:0] s1_gap_12;
+  logic s1_above_10;
+  logic s1_above_20;
+  logic s1_above_21;
+
+  always_ff @(posedge clk) begin
+    s1_booth_one <= booth_one;
+    s1_booth_two <= booth_two;
+    s1_booth_negative <= booth_negative;
+    s1_multiplicand <= multiplicand;
+    s1_base_significand <= {17{~term_zero[0]}} & {1'b1, base[15:0]};
+    s1_term_zero <= term_zero;
+    s1_term_sign <= term_sign;
+    s1_scale <= scale;
+    s1_gap_10 <= difference_10[7:0];
+    s1_gap_20 <= difference_20[7:0];
+    s1_gap_21 <= difference_21[7:0];
+    s1_gap_01 <= scale[0] - scale[1];
+    s1_gap_02 <= scale[0] - scale[2];
+    s1_gap_12 <= scale[1] - scale[2];
+    s1_above_10 <= ~difference_10[8];
+    s1_above_20 <= ~difference_20[8];
+    s1_above_21 <= ~difference_21[8];
+  end
+
+  // s2: partial products and compression, term order
+
+  logic [1:0][33:0] product_half;
+  logic [1:0][33:0] product_generate;
+
+  for (genvar p = 0; p < 2; p++) begin : multiply
+    logic [8:0] negative;
+    logic [8:0][17:0] field;
+    logic [8:0][33:0] row;
+    logic [2:0][33:0] level1_sum;
+    logic [2:0][33:0] level1_carry;
+    logic [1:0][33:0] level2_sum;
+    logic [1:0][33:0] level2_carry;
+    logic [33:0] level3_sum;
+    logic [33:0] level3_carry;
+    logic [33:0] level4_sum;
+    logic [33:0] level4_carry;
+
+    // the top digit is never negative
+    assign negative = {1'b0, s1_booth_negative[p]};
+
+    for (genvar i = 0; i < 9; i++) begin : digit
+      assign field[i] = (({18{s1_booth_one[p][i]}} & {1'b0, s1_multiplicand[p]})
+                       | ({18{s1_booth_two[p][i]}} & {s1_multiplicand[p], 1'b0}))
+                      ^ {18{negative[i]}};
+    end
+
+    // booth rows with the sign extension folded into constant ones
+    assign row[0] = {13'd0, ~negative[0], negative[0], negative[0], field[0]};
+
+    for (genvar i = 1; i < 8; i++) begin : middle_row
+      assign row[i] = ({14'd0, 1'b1, ~negative[i], field[i]} << (2 * i))
+                    | ({33'd0, negative[i-1]} << (2 * i - 2));
+    end
+
+    assign row[8] = {field[8], 16'd0} | ({33'd0, negative[7]} << 14);
+
+    for (genvar g = 0; g < 3; g++) begin : level1
+      assign level1_sum[g] = row[3*g] ^ row[3*g+1] ^ row[3*g+2];
+      assign level1_carry[g] = majority(row[3*g], row[3*g+1], row[3*g+2]) << 1;
+    end
+
+    assign level2_sum[0] = level1_sum[0] ^ level1_carry[0] ^ level1_sum[1];
+    assign level2_carry[0] = majority(level1_sum[0], level1_carry[0], level1_sum[1]) << 1;
+    assign level2_sum[1] = level1_carry[1] ^ level1_sum[2] ^ level1_carry[2];
+    assign level2_carry[1] = majority(level1_carry[1], level1_sum[2], level1_carry[2]) << 1;
+
+    assign level3_sum = level2_sum[0] ^ level2_carry[0] ^ level2_sum[1];
+    assign level3_carry = majority(level2_sum[0], level2_carry[0], level2_sum[1]) << 1;
+
+    assign level4_sum = level3_sum ^ level3_carry ^ level2_carry[1];
+    assign level4_carry = majority(level3_sum, level3_carry, level2_carry[1]) << 1;
+
+    // first level of the carry-propagate add
+    assign product_half[p] = level4_sum ^ level4_carry;
+    assign product_generate[p] = (level4_sum & level4_carry)
+                               | (product_half[p] & ((level4_sum & level4_carry) << 1));
+  end
+
+  // x has the highest scale, z the lowest
+  logic [2:0] x_select;
+  logic [2:0] y_select;
+  logic [2:0] z_select;
+  logic [7:0] gap_xy;
+  logic [7:0] gap_xz;
+  logic [7:0] gap_yz;
+  logic near;
+  logic [7:0] pair_gap;
+  logic [33:0] z_mask;
+
+  assign x_select = {s1_above_21 & s1_above_20, ~s1_above_21 & s1_above_10,
+                     ~s1_above_10 & ~s1_above_20};
+  assign z_select = {~s1_above_20 & ~s1_above_21, ~s1_above_10 & s1_above_21,
+                     s1_above_10 & s1_above_20};
+  assign y_select = ~x_select & ~z_select;
+  assign gap_xy = pick_gap(x_select, y_select, s1_gap_10, s1_gap_20, s1_gap_01, s1_gap_21,
+                           s1_gap_02, s1_gap_12);
+  assign gap_xz = pick_gap(x_select, z_select, s1_gap_10, s1_gap_20, s1_gap_01, s1_gap_21,
+                           s1_gap_02, s1_gap_12);
+  assign gap_yz = pick_gap(y_select, z_select, s1_gap_10, s1_gap_20, s1_gap_01, s1_gap_21,
+                           s1_gap_02, s1_gap_12);
+
+  // x and y form the exact pair when y lies at most 34 bits below x
+  assign near = gap_xy <= 8'd34;
+  assign pair_gap = near ? gap_xy : gap_yz;
+
+  // bits of z that fall below the 105-bit window
+  always_comb begin
+    for (int j = 0; j < 34; j++) begin
+      z_mask[j] = gap_xz >= 8'(j + 69);
+    end
+  end
+
+  logic sign_x;
+  logic sign_y;
+  logic sign_z;
+
+  assign sign_x = |(x_select & s1_term_sign);
+  assign sign_y = |(y_select & s1_term_sign);
+  assign sign_z = |(z_select & s1_term_sign);
+
+  logic [1:0][33:0] s2_half;
+  logic [1:0][33:0] s2_generate;
+  logic [16:0] s2_base_significand;
+  logic [1:0][2:0] s2_x_select;
+  logic [1:0][2:0] s2_y_select;
+  logic [1:0][2:0] s2_z_select;
+  logic [1:0][2:0] s2_u_select;
+  logic [1:0][2:0] s2_v_select;
+  logic s2_near;
+  logic [5:0] s2_y_shift;
+  logic [6:0] s2_z_shift;
+  logic [33:0] s2_z_mask;
+  logic s2_pair_gap_zero;
+  logic [1:0] s2_pair_gap_one;
+  logic s2_sign_x;
+  logic s2_y_negate;
+  logic s2_z_negate;
+  logic s2_sign_u;
+  logic s2_sign_v;
+  logic s2_u_zero;
+  logic [7:0] s2_scale_x;
+  logic [7:0] s2_scale_z;
+
+  always_ff @(posedge clk) begin
+    s2_half <= product_half;
+    s2_generate <= product_generate;
+    s2_base_significand <= s1_base_significand;
+    s2_near <= near;
+    s2_y_shift <= gap_xy[5:0];
+    s2_z_shift <= gap_xz[7] ? 7'd127 : gap_xz[6:0];
+    s2_z_mask <= z_mask;
+    s2_pair_gap_zero <= pair_gap == 8'd0;
+    s2_sign_x <= sign_x;
+    s2_y_negate <= sign_y ^ sign_x;
+    s2_z_negate <= sign_z ^ sign_x;
+    s2_sign_u <= near ? sign_x : sign_y;
+    s2_sign_v <= near ? sign_y : sign_z;
+    s2_u_zero <= |((near ? x_select : y_select) & s1_term_zero);
+    s2_scale_x <= (x_select[0] ? s1_scale[0] : 8'd0) | (x_select[1] ? s1_scale[1] : 8'd0)
+                | (x_select[2] ? s1_scale[2] : 8'd0);
+    s2_scale_z <= (z_select[0] ? s1_scale[0] : 8'd0) | (z_select[1] ? s1_scale[1] : 8'd0)
+                | (z_select[2] ? s1_scale[2] : 8'd0);
+  end
+
+  // one copy of the routing selects per 17 bits; keep stops the copies
+  // being merged
+  for (genvar c = 0; c < 2; c++) begin : select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s2_pair_gap_one[c] <= pair_gap == 8'd1;
+      s2_x_select[c] <= x_select;
+      s2_y_select[c] <= y_select;
+      s2_z_select[c] <= z_select;
+      s2_u_select[c] <= near ? x_select : y_select;
+      s2_v_select[c] <= near ? y_select : z_select;
+    end
+  end
+
+  // s3: product carry-propagate adds, routing of the ordered terms
+
+  logic [2:0][33:0] term;
+  logic [33:0] x_term;
+  logic [33:0] y_term;
+  logic [33:0] z_term;
+  logic [33:0] u_term;
+  logic [34:0] u_aligned;
+  logic [33:0] v_term;
+
+  assign term[0] = {s2_base_significand, 17'd0};
+  assign term[1] = carry_add(s2_half[0], s2_generate[0]);
+  assign term[2] = carry_add(s2_half[1], s2_generate[1]);
+
+  always_comb begin
+    for (int i = 0; i < 34; i++) begin
+      x_term[i] = |(s2_x_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
+      y_term[i] = |(s2_y_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
+      z_term[i] = |(s2_z_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
+      u_term[i] = |(s2_u_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
+      v_term[i] = |(s2_v_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
+    end
+  end
+
+  // u is lined up with v for the pair compare
+  always_comb begin
+    for (int i = 0; i < 35; i++) begin
+      if (s2_pair_gap_one[i / 18])
+        u_aligned[i] = i > 0 ? u_term[i-1] : 1'b0;
+      else
+        u_aligned[i] = i < 34 ? u_term[i] : 1'b0;
+    end
+  end
+
+  logic [33:0] s3_x;
+  logic [33:0] s3_y;
+  logic [33:0] s3_z;
+  logic [34:0] s3_u;
+  logic [33:0] s3_v;
+  logic s3_z_sticky;
+  logic s3_near;
+  logic [3:0][5:0] s3_y_shift;
+  logic [5:0][6:0] s3_z_shift;
+  logic s3_pair_gap_zero;
+  logic s3_pair_gap_one;
+  logic s3_sign_x;
+  logic s3_y_negate;
+  logic s3_z_negate;
+  logic s3_sign_u;
+  logic s3_sign_v;
+  logic s3_u_zero;
+  logic [7:0] s3_scale_x;
+  logic [7:0] s3_scale_z;
+
+  always_ff @(posedge clk) begin
+    s3_x <= x_term;
+    s3_y <= y_term;
+    s3_z <= z_term;
+    s3_u <= u_aligned;
+    s3_v <= v_term;
+    s3_z_sticky <= |(z_term & s2_z_mask);
+    s3_near <= s2_near;
+    s3_pair_gap_zero <= s2_pair_gap_zero;
+    s3_pair_gap_one <= s2_pair_gap_one[0];
+    s3_sign_x <= s2_sign_x;
+    s3_y_negate <= s2_y_negate;
+    s3_z_negate <= s2_z_negate;
+    s3_sign_u <= s2_sign_u;
+    s3_sign_v <= s2_sign_v;
+    s3_u_zero <= s2_u_zero;
+    s3_scale_x <= s2_scale_x;
+    s3_scale_z <= s2_scale_z;
+  end
+
+  // one copy of each shift amount per 17 bits of shifter
+  for (genvar c = 0; c < 4; c++) begin : y_shift_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_y_shift[c] <= s2_y_shift;
+    end
+  end
+
+  for (genvar c = 0; c < 6; c++) begin : z_shift_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_z_shift[c] <= s2_z_shift;
+    end
+  end
+
+  // s4: pair compare, alignment into the window, 3:2 compression
+  //
+  // window bit j weighs 2^(j - 68) units of the lsb of x. x sits at bits
+  // 101:68, y at most 34 bits lower, and z anywhere below with the bits it
+  // loses kept as a sticky.
+
+  logic [34:0] v_wide;
+  logic close_pair;
+  logic v_larger;
+  logic pair_equal;
+  logic pair_zero;
+  logic pair_sign;
+  logic pass;
+  logic far_minus;
+
+  assign close_pair = s3_pair_gap_zero | s3_pair_gap_one;
+  assign v_wide = {1'b0, s3_v};
+  assign v_larger = close_pair & (v_wide > s3_u);
+  assign pair_equal = close_pair & (v_wide == s3_u);
+  assign pair_zero = s3_u_zero | (pair_equal & (s3_sign_u ^ s3_sign_v));
+  assign pair_sign = v_larger ? s3_sign_v : s3_sign_u;
+
+  // when x and y cancel exactly, z is placed where x was and passes alone
+  assign pass = s3_near & pair_zero;
+
+  // far terms only leave a sticky below x, negative when it opposes x
+  assign far_minus = ~s3_near & ~pair_zero & (pair_sign ^ s3_sign_x);
+
+  logic [67:0] y_aligned;
+  logic [101:0] z_aligned;
+
+  tsi_lane_shift #(
+    .WIDTH(68),
+    .LEVELS(6),
+    .GROUP(17),
+    .COPIES(4),
+    .LEFT(1'b0)
+  ) y_shifter (
+    .value({s3_y, 34'd0}),
+    .amount(s3_y_shift),
+    .result(y_aligned)
+  );
+
+  tsi_lane_shift #(
+    .WIDTH(102),
+    .LEVELS(7),
+    .GROUP(17),
+    .COPIES(6),
+    .LEFT(1'b0)
+  ) z_shifter (
+    .value({s3_z, 68'd0}),
+    .amount(s3_z_shift),
+    .result(z_aligned)
+  );
+
+  logic x_keep;
+  logic y_keep;
+  logic y_flip;
+  logic y_carry;
+  logic z_shifted;
+  logic z_flip;
+  logic z_carry;
+  logic [104:0] x_row;
+  logic [104:0] y_row;
+  logic [104:0] z_row;
+  logic [104:0] z_window;
+
+  assign x_keep = ~pass;
+  assign y_keep = s3_near & ~pass;
+  assign z_shifted = s3_near & ~pass;
+  assign z_flip = s3_near & s3_z_negate;
+
+  // a negated y is two's complement on its own bits, so its +1 lands at
+  // bit 34 of the x row, which is always clear
+  assign y_flip = y_keep & s3_y_negate;
+  assign y_carry = y_flip;
+  assign z_carry = z_flip & (pass | ~s3_z_sticky);
+
+  assign x_row = {3'd0, s3_x & {34{x_keep}}, 33'd0, y_carry, 34'd0};
+  assign y_row[33:0] = {34{far_minus}};
+  assign y_row[104:34] = (({3'd0, y_aligned} & {71{y_keep}}) ^ {71{y_flip}}) | {71{far_minus}};
+  assign z_window = ({3'd0, s3_z, 68'd0} & {105{pass}}) | ({3'd0, z_aligned} & {105{z_shifted}});
+  assign z_row = z_window ^ {105{z_flip}};
+
+  logic [103:0] row_majority;
+
+  assign row_majority = (x_row[103:0] & y_row[103:0]) | (x_row[103:0] & z_row[103:0])
+                      | (y_row[103:0] & z_row[103:0]);
+
+  logic [104:0] s4_sum;
+  logic [104:0] s4_carry;
+  logic s4_sticky;
+  logic s4_sign_x;
+  logic [7:0] s4_anchor;
+
+  always_ff @(posedge clk) begin
+    s4_sum <= x_row ^ y_row ^ z_row;
+    s4_carry <= {row_majority, z_carry};
+    s4_sticky <= s3_near ? ~pass & s3_z_sticky : ~pair_zero;
+    s4_sign_x <= s3_sign_x;
+    s4_anchor <= pass ? s3_scale_z : s3_scale_x;
+  end
+
+  // s5: window add
+
+  logic [104:0] window;
+
+  assign window = s4_sum + s4_carry;
+
+  // low bits of a sum are all zero exactly when every bit's half sum equals
+  // the carry that an all-zero tail would send it, so the flags need no
+  // carry chain and are ready with the sum
+  logic [103:0] zero_bit;
+  logic [12:0] block_zero;
+
+  assign zero_bit = ~(s4_sum[103:0] ^ s4_carry[103:0]
+                     ^ {s4_sum[102:0] | s4_carry[102:0], 1'b0});
+
+  for (genvar b = 0; b < 13; b++) begin : block
+    assign block_zero[b] = &zero_bit[8*b +: 8];
+  end
+
+  logic [103:0] s5_window;
+  logic [12:0] s5_block_zero;
+  logic [5:0] s5_negative;
+  logic s5_sticky;
+  logic s5_sign_x;
+  logic [7:0] s5_anchor;
+
+  always_ff @(posedge clk) begin
+    s5_window <= window[103:0];
+    s5_block_zero <= block_zero;
+    s5_sticky <= s4_sticky;
+    s5_sign_x <= s4_sign_x;
+    s5_anchor <= s4_anchor;
+  end
+
+  // one copy of the sign per 18 bits of magnitude
+  for (genvar c = 0; c < 6; c++) begin : sign_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s5_negative[c] <= window[104];
+    end
+  end
+
+  // s6: magnitude and leading zero count
+  //
+  // a negative window with a sticky remainder has magnitude ~window and keeps
+  // the sticky, and without one it is ~window + 1. The count is taken on
+  // ~window, so it can be one too high when the +1 carries into a new top bit.
+
+  logic [103:0] flipped;
+  logic [103:0] zero_below;
+  logic [103:0] magnitude;
+
+  always_comb begin
+    for (int i = 0; i < 104; i++) begin
+      flipped[i] = s5_window[i] ^ s5_negative[i / 18];
+    end
+  end
+
+  // the +1 reaches bit i when the window is zero below it
+  for (genvar i = 0; i < 104; i++) begin : carry_reach
+    localparam logic [12:0] BLOCKS_BELOW = (13'd1 << (i / 8)) - 13'd1;
+    localparam logic [103:0] BITS_BELOW = ((104'd1 << i) - 104'd1) & ~((104'd1 << (i / 8 * 8)) - 104'd1);
+
+    assign zero_below[i] = (&(s5_block_zero | ~BLOCKS_BELOW)) & ~(|(s5_window & BITS_BELOW));
+  end
+
+  assign magnitude = flipped ^ (zero_below & {104{s5_negative[0] & ~s5_sticky}});
+
+  logic [127:0] count_input;
+  logic [63:0] zero_1;
+  logic [63:0] count_1;
+  logic [31:0] zero_2;
+  logic [31:0][1:0] count_2;
+  logic [15:0] zero_3;
+  logic [15:0][2:0] count_3;
+  logic [7:0] zero_4;
+  logic [7:0][3:0] count_4;
+  logic [3:0] zero_5;
+  logic [3:0][4:0] count_5;
+  logic [1:0][5:0] count_6;
+
+  // the one below the window caps the count at 104
+  assign count_input = {flipped, 1'b1, 23'd0};
+
+  always_comb begin
+    for (int g = 0; g < 64; g++) begin
+      zero_1[g] = ~count_input[2*g+1] & ~count_input[2*g];
+      count_1[g] = ~count_input[2*g+1];
+    end
+    for (int g = 0; g < 32; g++) begin
+      zero_2[g] = zero_1[2*g+1] & zero_1[2*g];
+      count_2[g] = zero_1[2*g+1] ? {1'b1, count_1[2*g]} : {1'b0, count_1[2*g+1]};
+    end
+    for (int g = 0; g < 16; g++) begin
+      zero_3[g] = zero_2[2*g+1] & zero_2[2*g];
+      count_3[g] = zero_2[2*g+1] ? {1'b1, count_2[2*g]} : {1'b0, count_2[2*g+1]};
+    end
+    for (int g = 0; g < 8; g++) begin
+      zero_4[g] = zero_3[2*g+1] & zero_3[2*g];
+      count_4[g] = zero_3[2*g+1] ? {1'b1, count_3[2*g]} : {1'b0, count_3[2*g+1]};
+    end
+    for (int g = 0; g < 4; g++) begin
+      zero_5[g] = zero_4[2*g+1] & zero_4[2*g];
+      count_5[g] = zero_4[2*g+1] ? {1'b1, count_4[2*g]} : {1'b0, count_4[2*g+1]};
+    end
+    for (int g = 0; g < 2; g++) begin
+      count_6[g] = zero_5[2*g+1] ? {1'b1, count_5[2*g]} : {1'b0, count_5[2*g+1]};
+    end
+  end
+
+  logic [103:0] s6_magnitude;
+  logic [1:0][5:0] s6_count;
+  logic [5:0] s6_upper_zero;
+  logic s6_sticky;
+  logic s6_sign;
+  logic [7:0] s6_anchor;
+
+  always_ff @(posedge clk) begin
+    s6_magnitude <= magnitude;
+    s6_count <= count_6;
+    s6_sticky <= s5_sticky;
+    s6_sign <= s5_sign_x ^ s5_negative[5];
+    s6_anchor <= s5_anchor;
+  end
+
+  // one copy of the top count bit per 18 bits of the normalizer
+  for (genvar c = 0; c < 6; c++) begin : upper_zero_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s6_upper_zero[c] <= zero_5[3] & zero_5[2];
+    end
+  end
+
+  // s7: normalization and exponent
+
+  logic [5:0] count_low;
+  logic [6:0] count;
+  logic [5:0][6:0] count_amount;
+  logic [104:0] normal;
+
+  assign count_low = s6_upper_zero[0] ? s6_count[0] : s6_count[1];
+  assign count = {s6_upper_zero[0], count_low};
+
+  always_comb begin
+    for (int c = 0; c < 6; c++) begin
+      count_amount[c] = {s6_upper_zero[c], count_low};
+    end
+  end
+
+  tsi_lane_shift #(
+    .WIDTH(105),
+    .LEVELS(7),
+    .GROUP(18),
+    .COPIES(6),
+    .LEFT(1'b1)
+  ) normalizer (
+    .value({1'b0, s6_magnitude}),
+    .amount(count_amount),
+    .result(normal)
+  );
+
+  // the leading one is at bit 103 of the normal form, or at 104 when the
+  // count was one too high
+  logic signed [9:0] exponent;
+
+  assign exponent = signed'({2'd0, s6_anchor} - 10'd60 - {3'd0, count});
+
+  logic [18:0] s7_top;
+  logic [10:0] s7_sticky;
+  logic s7_sign;
+  logic [6:0] s7_exponent;
+  logic [6:0] s7_exponent_up;
+  logic s7_saturate;
+  logic s7_saturate_up;
+  logic s7_flush;
+  logic s7_flush_up;
+
+  always_ff @(posedge clk) begin
+    s7_top <= normal[104:86];
+    s7_sticky[10] <= s6_sticky | (|normal[85:80]);
+    for (int g = 0; g < 10; g++) begin
+      s7_sticky[g] <= |normal[8*g +: 8];
+    end
+    s7_sign <= s6_sign;
+    s7_exponent <= exponent[6:0];
+    s7_exponent_up <= exponent[6:0] + 7'd1;
+    s7_saturate <= exponent >= 10'sd128;
+    s7_saturate_up <= exponent >= 10'sd127;
+    s7_flush <= exponent <= 10'sd0;
+    s7_flush_up <= exponent <= -10'sd1;
+  end
+
+  // s8: round to nearest even, saturate, flush
+
+  logic [15:0] fraction_in;
+  logic round_up;
+  logic fraction_carry;
+  logic [15:0] fraction;
+  logic bump;
+  logic result_zero;
+  logic saturate;
+  logic flush;
+  logic [6:0] exponent_field;
+  logic [23:0] result;
+
+  assign fraction_in = s7_top[16:1];
+  assign round_up = s7_top[0] & ((|s7_sticky) | fraction_in[0]);
+  assign {fraction_carry, fraction} = {1'b0, fraction_in} + {16'd0, round_up};
+  assign bump = s7_top[18] | fraction_carry;
+  assign result_zero = ~(s7_top[18] | s7_top[17]);
+  assign saturate = bump ? s7_saturate_up : s7_saturate;
+  assign flush = bump ? s7_flush_up : s7_flush;
+  assign exponent_field = bump ? s7_exponent_up : s7_exponent;
+
+  always_comb begin
+    if (result_zero)
+      result = 24'd0;
+    else if (saturate)
+      result = {s7_sign, 7'h7f, 16'hffff};
+    else if (flush)
+      result = {s7_sign, 23'd0};
+    else
+      result = {s7_sign, exponent_field, fraction};
+  end
+
+  logic [23:0] s8_result;
+
+  always_ff @(posedge clk) begin
+    s8_result <= result;
+  end
+
+  assign out_valid = s8_valid;
+  assign out_result = s8_result;
+
+endmodule
