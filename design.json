@@ -17,6 +17,7 @@
     "rtl/tsi_tile_scan.sv",
     "rtl/tsi_bary.sv",
     "rtl/tsi_issue.sv",
+    "rtl/tsi_lane_shift.sv",
     "rtl/tsi_lane.sv",
     "rtl/tsi_vary_pack.sv",
     "rtl/tsi_ring_node.sv",
@@ -24,27 +25,65 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tsi_tb",
-    "files": ["model/tsi_model_pkg.sv", "tb/tsi_tb.sv"],
+    "files": [
+      "model/tsi_model_pkg.sv",
+      "tb/tsi_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tsi_model_pkg.sv",
-  "macros": ["fakeram7_256x32", "fakeram7_64x256"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_fragments_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Hardware implementation of a triangle shading algorithm based on barycentric coordinate interpolation, sections 1, 2.3, 2.4 and 2.5",
-    "Design and implementation of floating-point elementary functions, section 3.1"
-  ]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fragments_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Hardware implementation of a triangle shading algorithm based on barycentric coordinate interpolation, sections 1, 2.3, 2.4 and 2.5",
+      "Design and implementation of floating-point elementary functions, section 3.1"
+    ]
+  }
 }
