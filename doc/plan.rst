@@ -260,7 +260,10 @@ normalized edges, never values biased for the fill rule.
    exponent = L + k - n - 41 + 63                    14 to 111, never saturates
    sign = sign of E
 
-The bits of |E| below Es are dropped without entering the sticky bit. The
+The unit forms both weights of one fragment per cycle in four stages: s1
+selects the fragment and forms |E|, s2 counts leading zeros, normalizes and
+recodes, s3 forms the partial products in a carry-save tree, and s4 adds,
+rounds and assembles the quad. The bits of |E| below Es are dropped without entering the sticky bit. The
 weights are exact to about 2^-16 relative and take any sign, since helper
 pixels lie outside the triangle.
 
@@ -438,6 +441,19 @@ top to bottom and left to right within a row, and the quads of a tile in the
 same order. One quad is tested per cycle. Covered quads leave in this order,
 which is the order of the descriptors.
 
+The edge values at fragment 0 of the first quad are built without a
+multiplier, by Horner's rule on the bits of ``qx_lo`` and ``qy_lo``. Each of 14
+steps doubles the fragment value that the two bits select, and a last step
+adds C + 128 (A + B). From there every value is stepped by exact 50-bit
+additions: 512 A along a row, 512 B down a row, and saved values at the first
+quad of the next tile and of the next row of tiles. The four fragments add 0,
+256 A, 256 B and 256 (A + B). Every value of the walk is an edge value at a
+pixel centre no further than one quad beyond the box, so 50 bits hold it for
+any box up to 8192 x 8192 quads. An empty record gives only a retire marker.
+18 cycles pass from the last quad test of one triangle to the first of the
+next. An uncovered quad takes one cycle, and a covered quad holds the walk
+until the barycentric unit has taken its four fragments.
+
 Issue and lane schedule
 -----------------------
 
@@ -523,13 +539,23 @@ triangle boundary.
 Configuration
 -------------
 
-The ring side owns the registers listed in :doc:`interface`. The core keeps a
-shadow copy of the configuration, loaded by a four-phase request and
-acknowledge handshake across the domains, and applies it at triangle
-boundaries only. A ring write, a ring reset and a core's reload request each
-start a transfer. The ring side keeps snapshots of the counters and the
-status, refreshed by the same kind of handshake, so a ring read never waits
-on the core.
+The ring side owns the registers listed in :doc:`interface`. Two four-phase
+handshakes cross between the domains through ``tsi_sync``. In both, the ring
+side raises the request and the core side follows it with an acknowledge one
+cycle behind its synchronizer. The acknowledge flops have no reset, so a reset
+of either domain leaves both sides in step.
+
+The configuration transfer carries a copy of the registers, taken when the
+request rises and held until the acknowledge has fallen. It starts when a
+write to CONTROL, SCISSOR_X or SCISSOR_Y or a ring reset has left one pending,
+or while ``cfg_loaded`` is 0. A core reset returns the shadow to the defaults
+and clears ``cfg_loaded`` until the next transfer. The shadow may change at
+any cycle, and the front end takes a triangle's configuration when it accepts
+the header.
+
+The snapshot transfer runs without pause. At each rising request the core
+copies its counters, ``cfg_loaded`` and ``busy``, and the ring loads the copy
+when the acknowledge rises, so a ring read never waits on the core.
 
 Test
 ----

@@ -94,6 +94,51 @@ Record read
      - record store to tile scan
      - record, from a register in the store
 
+Scanned quads
+-------------
+
+The tile scan offers one quad or marker at a time. The barycentric unit reads
+the four fragments in place, so the quad stays on these signals until
+``sq_ready``, which is high in the cycle the last fragment or the marker is
+taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``sq_valid``, ``sq_ready``
+     - 1, 1
+     - quad or marker offered, taken
+   * - ``sq_retire``
+     - 1
+     - retire marker, carries only ``sq_comp_m1``
+   * - ``sq_first``
+     - 1
+     - first covered quad of its triangle
+   * - ``sq_qx``, ``sq_qy``
+     - 13, 13
+     - quad position
+   * - ``sq_mask``
+     - 4
+     - coverage
+   * - ``sq_id``
+     - 16
+     - triangle ID
+   * - ``sq_comp_m1``
+     - 5
+     - component count minus one
+   * - ``sq_coef_base``
+     - 8
+     - first coefficient pair
+   * - ``sq_rcp_y``, ``sq_rcp_n``
+     - 25, 6
+     - reciprocal significand and exponent
+   * - ``sq_e1``, ``sq_e2``
+     - 4 x 50
+     - E1 and E2 of fragments 0 to 3, fragment i in bits 50i+49:50i
+
 Weighted quads
 --------------
 
