@@ -54,11 +54,22 @@
       "model/tsi_model_pkg.sv",
       "tb/tsi_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ready_high",
+      "+test=ready_random",
+      "+test=ready_toggle",
+      "+test=ready_drop",
+      "+test=coef_reuse",
+      "+test=fill_rule",
+      "+test=fp_specials",
+      "+test=resets",
+      "+test=ring_registers"
     ]
   },
   "spec": "doc/plan.rst",

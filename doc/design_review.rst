@@ -64,7 +64,8 @@ Findings of the first review
      - medium
      - The project's own models of both macros overwrite, and give read
        data only in the cycle after a read.
-     - bench run ``coef_reuse`` (80 triangles of 8 components)
+     - bench run ``coef_reuse`` (136 triangles of 8 components, every
+       coefficient address written twice)
    * - DR-7
      - A core reset alone waits for a configuration reload that only the
        ring side starts, so ``tri_ready`` never rises.
@@ -128,4 +129,4 @@ Cases raised later
      - medium
      - At most one operand is ever below the rounding window, so its
        sticky bit carries that operand's sign.
-     - model case file; lane unit bench
+     - model case file; lane unit bench; bench run ``fp_specials``

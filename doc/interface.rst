@@ -175,6 +175,11 @@ bits are ignored.
 ``tri_ready`` is low while the core is in reset, until the configuration has
 been loaded after a core reset, while ``enable`` is 0 at a triangle boundary,
 and while the record or coefficient ring cannot take the next triangle.
+A triangle frees its entries once all its coefficient reads are done, and the
+first two components of quads not yet transferred are read ahead. With
+``quad_ready`` held low from an empty block, the block therefore takes 66
+one-component triangles, or 16 of 32 components, before ``tri_ready`` stays
+low.
 
 Quad descriptor
 ---------------
@@ -311,7 +316,9 @@ that a hop count of 0 stays 0.
      - cycles with ``quad_valid`` high and ``quad_ready`` low
      - 0
 
-Unlisted bits and addresses read 0, and writes to them are ignored. The
+Unlisted bits and addresses read 0, and writes to them are ignored. A
+written configuration reaches the core within 16 ``ring_clk`` cycles of the
+write when no reset intervenes. The
 counters are 32 bits, wrap, and are cleared by a core reset. STATUS and the
 counters are read from snapshots that are at most 16 ``ring_clk`` cycles old.
 A written value reaches the core at its next triangle boundary; a triangle
@@ -361,8 +368,9 @@ Resets
      - within three ``ring_clk`` cycles the registers return to their reset
        values, ``ring_out_valid`` is low and ``ring_in_valid`` is ignored
    * - ``ring_rst_n`` high again
-     - the ring node accepts packets from the next cycle; the default
-       configuration is sent to the core
+     - ``ring_in_valid`` is ignored up to the third rising edge of
+       ``ring_clk`` after the pin rises, and packets are accepted from the
+       fourth; the default configuration is sent to the core
 
 Both resets must be held for at least four cycles of their clock with the
 clock running.

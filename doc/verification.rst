@@ -97,8 +97,10 @@ and failed checks, then ``BENCH PASS`` or ``BENCH FAIL``.
        own counts at the answer and 18 ring cycles before it (the 16-cycle
        snapshot age and 2 cycles for the event to reach the counter)
    * - STATUS
-     - 1 with the block idle, 3 with a ring full, 0 during a core reset, and
-       bit 0 set throughout traffic
+     - 1 once the block is idle, 3 with a ring full, 0 during a core reset,
+       and bit 0 set throughout traffic. Empty triangles can still be in the
+       block after the last varying beat, so the idle value is polled for up
+       to 2 us
    * - unknown values
      - ``tri_ready``, ``quad_valid``, ``vary_valid`` and ``ring_out_valid``
        are never unknown after reset
@@ -152,8 +154,10 @@ cycles.
        Then 20 triangles of 32 components with ``quad_ready`` low: exactly
        16 are taken whole, at most two beats of the next one are taken,
        ``tri_ready`` stays low and STATUS reads 3; after ``quad_ready``
-       rises all 20 finish. The same with 72 one-component triangles and
-       the record ring of 64.
+       rises all 20 finish. The same with 72 one-component triangles against
+       the record ring of 64, where exactly 66 are taken: the issue holds two
+       quads ahead of the launcher and reads their only component before the
+       transfer, which frees their triangles.
      - DR-6
    * - ``+test=fill_rule``
      - A 6 x 5 pixel square split on either diagonal covers exactly the
@@ -222,11 +226,69 @@ Figures
 Results
 -------
 
-The runs have not yet been made on the integrated design.
+The table gives the outcome on the first complete RTL of the block, built by
+``tb/run.sh`` and again by ``signoff run --only bench``. Every run gives
+``latency_cycles`` 11, and ``workload`` gives ``fragments_per_kcycle`` 250.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - descriptors
+     - core cycles
+   * - ``workload``
+     - pass
+     - 453
+     - 7,672
+   * - ``ready_high``
+     - pass
+     - 77
+     - 2,744
+   * - ``ready_random``
+     - pass
+     - 91
+     - 3,562
+   * - ``ready_toggle``
+     - pass
+     - 85
+     - 4,046
+   * - ``ready_drop``
+     - pass
+     - 160
+     - 7,655
+   * - ``coef_reuse``
+     - pass
+     - 228
+     - 8,301
+   * - ``fill_rule``
+     - pass
+     - 196
+     - 6,189
+   * - ``fp_specials``
+     - pass
+     - 56
+     - 2,902
+   * - ``resets``
+     - fail, 1 of 6,891 checks
+     - 51
+     - 3,100
+   * - ``ring_registers``
+     - pass
+     - 27
+     - 3,452
+
+The failure in ``resets`` is the read sent in the first ring cycle after
+``ring_rst_n`` rises, which gets no answer. With ``ring_rst_n`` raised between
+two ``ring_clk`` edges, packets sampled at the second and third edge after the
+rise are lost and the node answers from the fourth, while :doc:`interface`
+says that it accepts packets from the next cycle. The ring has no
+backpressure, so either the node or the interface must change.
 
 Not covered
 -----------
 
-The counters are not run to their wrap. Scan is held off. Verilator
-simulates two states, so the check for unknown control outputs can fail only
-in a four-state simulator. LANES other than 2 is not run.
+The runs have not been made on a netlist, and no mutants have been drawn.
+The counters are not run to their wrap. Scan is held off. Verilator simulates
+two states, so the check for unknown control outputs can fail only in a
+four-state simulator. LANES other than 2 is not run.
