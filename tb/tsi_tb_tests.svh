@@ -738,6 +738,10 @@ task automatic test_resets();
   @(posedge ring_clk);
   @(negedge ring_clk);
   ring_rst_n = 1'b1;
+
+  // the synchronizer and the input register hold off packets until the fourth edge
+  ring_cycles(2);
+  @(negedge ring_clk);
   ring_send.push_back(packet(6'd0, 1'b0, 1'b0, CONTROL, random32()));
   ring_send.push_back(packet(6'd0, 1'b0, 1'b0, SCISSOR_X, random32()));
   ring_send.push_back(packet(6'd0, 1'b0, 1'b0, SCISSOR_Y, random32()));
