@@ -30,15 +30,15 @@ solves (1.5 h - 2m)(h - 2m) = (A + 5,218.9) / 0.54.
    * - item
      - value
    * - synthesized cell area
-     - OUTLINE_CELLS
+     - 11,332 um2 (88,458 cells, the eight macros and twelve clock gates among them)
    * - core area at 54%
-     - OUTLINE_CORE
+     - 30,670 um2, 215.136 x 142.560 um
    * - die
-     - OUTLINE_DIE
+     - 219.456 x 146.880 um
    * - aspect
-     - OUTLINE_ASPECT
+     - 1.494
    * - starting utilization
-     - OUTLINE_UTIL
+     - 54.0%
 
 Macros
 ------
@@ -102,7 +102,9 @@ Pins
 
 Pins on the north and south edges are on M5 and those on the west edge on M4,
 at least two tracks apart. The west edge takes 150 pins, which need 14.4 um at
-a pitch of 0.096 um. PINS_WEST
+a pitch of 0.096 um. The free span there is 49.8 um (from 46.2 to 95.9 um), the north
+edge has 144.6 um between the record macros and the south edge 128.7 um
+between the banks.
 
 Power grid
 ----------
@@ -317,10 +319,10 @@ with the last other flop of the chain.
      - flops per chain
    * - 0 to 22
      - ``clk``
-     - CHAINS_CORE
+     - 463 or 464 (10,662 flops at the first full placement)
    * - 23
      - ``ring_clk``
-     - CHAINS_RING
+     - 308
 
 The flow's own SDC (``constraints/flow.sdc``) times the functional clocks with
 ``scan_en`` free and the scan ports constrained, so that repair also covers the

@@ -172,9 +172,18 @@ bits are ignored.
    * - 127:96
      - reserved
 
-``tri_ready`` is low while the core is in reset, until the configuration has
-been loaded after a core reset, while ``enable`` is 0 at a triangle boundary,
-and while the record or coefficient ring cannot take the next triangle.
+``tri_ready`` comes from a flop, and a two-entry buffer behind the port takes
+the beat that can arrive in the cycle in which it falls. It is low during a
+core reset and rises in the cycle after the configuration has been loaded.
+While the CONTROL bit ``enable`` is 0, no first header beat is taken:
+``tri_ready`` is low in every cycle that follows a cycle with ``enable`` at 0
+if the next beat on the port is the first header beat of a triangle. The other
+beats of a triangle whose first header beat has been taken are accepted
+whatever ``enable`` does. A triangle waits in the buffer until the record ring
+has a free entry and the coefficient ring has ceil(n / 2) free pairs, and
+``tri_ready`` is low while both buffer entries are occupied. A triangle uses
+the cull bits and the scissor present in the cycle in which its first header
+beat is taken, and TRIANGLES counts those beats.
 A triangle frees its entries once all its coefficient reads are done, and the
 first two components of quads not yet transferred are read ahead. With
 ``quad_ready`` held low from an empty block, the block therefore takes 66

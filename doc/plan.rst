@@ -200,6 +200,21 @@ Edge values
 E_k is evaluated exactly at every pixel centre of the walk. With pixel centres
 below 2^22, |E_k| < 2^48, so a 50-bit two's complement value holds it.
 
+Setup pipeline
+~~~~~~~~~~~~~~
+
+``tsi_setup_edge`` accepts a triangle every four cycles. Two 25 x 25 radix-4
+Booth multipliers form their products in carry-save form, and the next stage
+adds their difference. The four cycles compute D = A_1 B_2 - A_2 B_1, then
+C_0, C_1 and C_2. For a negative triangle the sign of D is known before C_0
+is added, so the C_k come out negated, and A_k and B_k are negated as they
+enter the record register. The record register is loaded once per triangle
+through the front end's only clock gate, and C_2 follows one cycle later.
+``tsi_setup_rcp`` takes abs(D) one cycle after D and returns Y and n five
+cycles later into a two-entry queue. ``tsi_setup_attr`` has five stages and
+stalls as a whole while ``cw_ready`` is low. With the stores always ready, a
+triangle of n components takes at most 4 + n cycles.
+
 Reciprocal of the doubled area
 ------------------------------
 
@@ -240,6 +255,15 @@ and the coefficients are:
    d2   = RNE24(a2 - a0)
 
 A record of one component is base, d1 and d2, 72 bits.
+
+Each difference is formed as in an ordinary floating-point adder. The mapped
+operands are ordered by magnitude, the smaller is shifted right into a field
+with guard, round and sticky bits, the magnitudes are added or subtracted, and
+the result is normalized and rounded once, directly to 17 bits. This gives
+the exactly rounded difference. With an exponent difference of 0 or 1 no bit
+is shifted out, and with a larger one the result moves by at most one place in
+normalization, which leaves every bit above the round position exact and the
+sticky bit correct.
 
 Barycentric weights
 -------------------
@@ -422,10 +446,12 @@ bit, and every other field is zero.
 Ordering rules
 ~~~~~~~~~~~~~~
 
-Setup allocates a record entry and ceil(n / 2) coefficient pairs when it
-accepts a header, and holds ``tri_ready`` low while either ring is short. It
-commits a triangle, by writing its record, only after the last coefficient
-write of that triangle has left its bank queue. The tile scan starts only
+Setup allocates a record entry and ceil(n / 2) coefficient pairs when both
+header beats of a triangle leave the input buffer, and the header waits there
+while either ring is short. It commits a triangle, by writing its record, once
+``cw_idle`` has been high in a cycle after the last coefficient write of that
+triangle was accepted. The coefficients of an empty triangle are written like
+any other. The tile scan starts only
 committed triangles, in order, so no lane reads a coefficient before it is
 written. Every triangle, empty ones too, sends a retire marker behind its last
 quad. When the marker passes the lane read stage, the triangle's record entry

@@ -39,7 +39,8 @@ The front end is ``tsi_input``, ``tsi_setup_edge``, ``tsi_setup_rcp``,
    * - ``cw_idle``
      - 1
      - coef store to front end
-     - both write queues are empty
+     - both write queues are empty; a write accepted at an edge holds it
+       low from the next cycle until the write has left its queue
    * - ``rw_valid``, ``rw_ready``
      - 1, 1
      - front end to record store, back
