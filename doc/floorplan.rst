@@ -67,7 +67,8 @@ pins face the centre of the die.
      - south-east corner, in a row from the corner inwards
      - R0
 
-Each macro keeps a 2 um halo, in which no row runs. In front of the pins of
+Each macro keeps a 2 um halo, in which no row runs and a hard placement
+blockage keeps global placement out. In front of the pins of
 every bank macro there is a channel of 6.048 um (14 steps of 0.432 um) under a
 soft placement blockage. The placer leaves the channel to the wires from the
 pins, and repair can still put buffers there. Within a bank the macros hold
@@ -102,9 +103,9 @@ Pins
 
 Pins on the north and south edges are on M5 and those on the west edge on M4,
 at least two tracks apart. The west edge takes 150 pins, which need 14.4 um at
-a pitch of 0.096 um. The free span there is 49.8 um (from 46.2 to 95.9 um), the north
-edge has 144.6 um between the record macros and the south edge 128.7 um
-between the banks.
+a pitch of 0.096 um, and has 49.8 um free between the corner macros. The north
+edge has 144.6 um between the record macros, and the south edge 128.7 um
+between the pin channels of the banks.
 
 Power grid
 ----------
@@ -151,10 +152,20 @@ between V6 and V7 cuts, against 45 nm) and M8 to M9 a cut pitch of 0.114 um
 (74 nm between V8 cuts). Over each macro the M5 straps land on all 56 of its M4
 rails of each supply.
 
-The static drop must stay under 3% of the supply, which is 19 mV at 0.63 V.
-The macros take 22 mW (2 mW for each 256x32 and 5 mW for each 64x256). The
-M9 mesh has a strap of each supply every 12 um, and M8 crosses it every 12 um,
-so no cell lies more than about 6 um from a mesh crossing. IR_ESTIMATE
+The static drop must stay under 3% of the supply on each rail, which is 21 mV
+at 0.7 V. The macros take 22 mW (2 mW for each 256x32 and 5 mW for each
+64x256). The M8 and M9 straps of each supply are 12 um apart, so no cell lies
+more than about 6 um from a mesh crossing, and M8 and M9 carry no signals, so
+the mesh can be made denser (up to 2 um wide straps) without cost to routing.
+
+The first estimate, on the first full placement, used OpenROAD's own analysis
+with the sign-off resistances (0.401 ohm a square on M8 and M9), a vectorless
+power of 231 mW at TT (10% activity on the inputs, an upper bound) and 4 um
+feed points every 50 um on M9. It gave 138 mV (19.7%) of drop on VDD, and
+112 mV with the M8 and M9 pitch halved. The drop gathers where the setup units
+sit between the record macros, 47 um from the nearest row of feed points. The
+limit is judged with the workload's power and the parent grid's feed points,
+and these figures are estimates until then.
 
 Clock tree
 ----------
@@ -358,7 +369,7 @@ of its inputs changes.
    * - tie cells, port buffers, global placement
      - ``flow/global_place.tcl``
      - ``3_1_global_place.odb``
-   * - scan chains
+   * - scan chains, legalization
      - ``flow/scan_stitch.tcl``
      - ``3_2_scan_stitch.odb``
    * - repair, detailed placement, timing repair
@@ -367,7 +378,9 @@ of its inputs changes.
 
 Synthesis maps for the slow corner with LVT first and RVT and SLVT allowed,
 without the stock adder map, and keeps the hierarchy, so that every cell
-carries its unit's name. DFFHQx4 is barred, because it has no scan twin.
+carries its unit's name. DFFHQx4 is barred, because it has no scan twin. The
+output wires of the registers that the RTL marks with keep are kept as well
+(``flow/synth_keep.tcl``), so that each copy can be counted in the netlist.
 Global placement is timing driven at a target density of 0.70. Setup is
 repaired at the slow corner and hold at the fast one.
 

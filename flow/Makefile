@@ -1,0 +1,91 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+THREADS ?= 8
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+flow_dir := build/flow
+results := $(flow_dir)/results
+logs := $(flow_dir)/logs
+hashes := $(flow_dir)/hash
+
+rtl_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+sdc_files := $(wildcard constraints/*.sdc)
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place flow-ci check-synth check-constraints check-floorplan check-placed clean-flow FORCE
+
+synth: $(results)/1_synth.v
+floorplan: $(results)/2_3_pdn.odb
+place: $(results)/3_3_place.odb
+
+# a stage is redone when the content of its inputs changes, whatever their dates
+$(hashes)/%.md5: FORCE
+	@mkdir -p $(@D) $(logs) $(flow_dir)/reports
+	@md5sum $(sort $(inputs_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+# the platform resets DONT_USE_CELLS, so the full list goes on make's command line, with DFFHQx4
+# added because it has no scan twin
+orfs_work := $(CURDIR)/$(flow_dir)/orfs
+orfs_results := $(orfs_work)/results/asap7/lonavala_tsi/base
+dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+orfs := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(orfs_work) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(dont_use)'
+
+inputs_synth := $(rtl_files) design.json flow/config.mk flow/synth_keep.tcl constraints/flow.sdc
+$(hashes)/synth.md5: $(rtl_files)
+$(results)/1_synth.v: $(hashes)/synth.md5
+	@mkdir -p $(results) $(logs)
+	$(orfs) clean_synth > $(logs)/synth.log 2>&1
+	$(orfs) $(orfs_results)/1_2_yosys.v >> $(logs)/synth.log 2>&1 || { tail -40 $(logs)/synth.log; false; }
+	cp $(orfs_work)/reports/asap7/lonavala_tsi/base/synth_stat.txt $(flow_dir)/reports/synth_stat.txt
+	cp $(orfs_results)/1_2_yosys.v $@
+
+# openroad stages: name, input, output, further inputs
+stage = $(OPENROAD) -threads $(THREADS) -no_init -exit flow/$(1).tcl > $(logs)/$(1).log 2>&1 \
+        || { tail -40 $(logs)/$(1).log; false; }
+
+define stage_rule
+inputs_$(1) := $(2) flow/$(1).tcl flow/libraries.tcl $(4)
+$(hashes)/$(1).md5: $(2)
+$(3): $(hashes)/$(1).md5
+	$$(call stage,$(1))
+endef
+
+$(eval $(call stage_rule,floorplan,$(results)/1_synth.v,$(results)/2_1_floorplan.odb))
+$(eval $(call stage_rule,scan_swap,$(results)/2_1_floorplan.odb,$(results)/2_2_scan_swap.odb))
+$(eval $(call stage_rule,pdn,$(results)/2_2_scan_swap.odb,$(results)/2_3_pdn.odb))
+$(eval $(call stage_rule,global_place,$(results)/2_3_pdn.odb,$(results)/3_1_global_place.odb,$(sdc_files)))
+$(eval $(call stage_rule,scan_stitch,$(results)/3_1_global_place.odb,$(results)/3_2_scan_stitch.odb))
+$(eval $(call stage_rule,place,$(results)/3_2_scan_stitch.odb,$(results)/3_3_place.odb,$(sdc_files)))
+
+# checks
+# shift mode leaves out the endpoint count, because OpenSTA passes no clock through a clock gate
+# whose test enable is held at 1, and every gated register then reads as unconstrained;
+# flow.sdc, with scan_en free, times those endpoints
+placed_odb ?= $(results)/3_3_place.odb
+check = ODB=$(1) $(OPENROAD) -threads 4 -no_init -exit scripts/$(2).tcl 2>&1 | tee $(logs)/$(2)$(3).log
+
+check-synth: $(results)/1_synth.v
+	python3 scripts/check_clones.py $< 2>&1 | tee $(logs)/check_clones.log
+
+check-constraints: $(results)/3_2_scan_stitch.odb
+	SDC=constraints/flow.sdc $(call check,$<,check_constraints,_flow)
+	SDC=constraints/func.sdc $(call check,$<,check_constraints,_func)
+	SDC=constraints/shift.sdc SKIP_ENDPOINTS=1 $(call check,$<,check_constraints,_shift)
+
+check-floorplan: $(results)/3_2_scan_stitch.odb
+	$(call check,$<,check_floorplan)
+
+check-placed: $(placed_odb)
+	$(call check,$<,check_floorplan,_placed)
+	$(call check,$<,check_vt)
+	$(call check,$<,check_fanout)
+	$(call check,$<,check_balance)
+
+flow-ci: check-synth check-constraints check-floorplan
+
+clean-flow:
+	rm -rf $(flow_dir)

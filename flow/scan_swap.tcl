@@ -1,0 +1,46 @@
+read_db build/flow/results/2_1_floorplan.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+set scan_enable_port [$block findBTerm scan_en]
+set scan_enable [$scan_enable_port getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  $scan_enable_port connect $scan_enable
+}
+
+# scan twins
+# DFFHQN and DFFLQN become SDFH and SDFL of the same drive and Vt, and SI stays open until the
+# chains are stitched after global placement. swapMaster refuses masters with more pins, so each
+# flop is created anew under its own name.
+set swapped 0
+set refused {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge size vt]} {
+    set twin [$db findMaster SDF${edge}x${size}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set flop [odb::dbInst_create $block $twin $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$flop findITerm $pin] connect $net
+      }
+    }
+    [$flop findITerm SE] connect $scan_enable
+    incr swapped
+  } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master_name]} {
+    lappend refused "[$inst getName] ($master_name)"
+  }
+}
+puts "swapped $swapped flops for their scan twins"
+if {[llength $refused]} {
+  puts "no scan twin for [llength $refused] sequential cells: [lrange $refused 0 9]"
+  exit 1
+}
+
+write_db build/flow/results/2_2_scan_swap.odb

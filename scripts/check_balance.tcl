@@ -1,0 +1,55 @@
+source flow/libraries.tcl
+set ::env(SIGNOFF_ROLE) slow
+read_db $::env(ODB)
+read_timing slow
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set window 80.0
+
+# pipeline registers by unit and stage
+# synthesis names the last stage of each unit after the ports that it drives
+set final_stage {lane {out_ 8} bary {qw_w 4}}
+set stages {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^[^/]*(lane|bary)[^/]*/(.*)$} $name -> unit leaf]} continue
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[regexp {^s(\d)_} $leaf -> stage]} {
+    dict lappend stages $unit,$stage [sta::find_pin $name/D]
+  } elseif {[string match [lindex [dict get $final_stage $unit] 0]* $leaf]} {
+    dict lappend stages $unit,[lindex [dict get $final_stage $unit] 1] [sta::find_pin $name/D]
+  }
+}
+
+set failures 0
+foreach unit {lane bary} {
+  set slacks {}
+  foreach key [lsort -dictionary [dict keys $stages $unit,*]] {
+    set stage [lindex [split $key ,] 1]
+    set paths [find_timing_paths -to [dict get $stages $key] -path_delay max -group_path_count 1]
+    dict set slacks $stage [get_property [lindex $paths 0] slack]
+  }
+  if {[dict size $slacks] == 0} {
+    puts "FAIL no staged registers found in $unit"
+    incr failures
+    continue
+  }
+  set worst [tcl::mathfunc::min {*}[dict values $slacks]]
+  set best [tcl::mathfunc::max {*}[dict values $slacks]]
+  dict for {stage slack} $slacks {
+    puts [format "%s s%d worst slack %.1f ps" $unit $stage $slack]
+  }
+  puts [format "%s spread %.1f ps (window %.0f ps)" $unit [expr {$best - $worst}] $window]
+  if {$best - $worst > $window} {
+    puts "FAIL $unit stages spread over [format %.1f [expr {$best - $worst}]] ps"
+    incr failures
+  }
+}
+
+if {$failures} {
+  puts "check_balance: $failures failures"
+  exit 1
+}
+puts "check_balance: pass"
