@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is in ps at the
+slow corner (setup) and the fast corner (hold) with ideal clocks before the
+clock tree; area is the standard-cell area after the stage. Overflow and DRC
+count apply from global and detailed routing on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - working tree at 464e561, front end and tile scan not yet committed
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 11,332
+     - :doc:`r01_synthesis`
+   * - r02
+     - as r01
+     - placement
+     - +0.1
+     - 0
+     - 0 (2,030 hold buffers)
+     - not routed
+     - not routed
+     - 17,445 (57%)
+     - :doc:`r02_first_placement`
+   * - r03
+     - 929519f with lane and bary edits under way
+     - placement
+     - +1.1
+     - 0
+     - -0.4 in the two-corner session, 0 in func.sdc at FF
+     - not routed
+     - not routed
+     - 17,439 (57%)
+     - :doc:`r03_placement`
