@@ -114,7 +114,7 @@ latency seen. A run in which two quads have different latencies fails.
 Runs
 ----
 
-Each run is one plusargs entry. Together the runs take about 50,000 core
+Each run is one plusargs entry. Together the runs take about 55,000 core
 cycles.
 
 .. list-table::
@@ -185,7 +185,14 @@ cycles.
        geometries. For each planned case the model's value is checked
        against the value that the case was built to give, so a change of
        the reciprocal table cannot silently lose the case.
-     - DR-8, R2-1, R2-3
+       Four triangles of 32 components then aim each component at one
+       fragment of a quad, all four in turn. Two terms cancel to within
+       2^4 to 2^12 units of the larger and the third lies 16 to 40 binades
+       below, so the leading one of the sum lands in the middle of the
+       window with z shifted across it. Fragments 0 and 2, and 1 and 3,
+       must each get at least 16 sums led at window bit 79 or below, 8 of
+       them with z shifted by 6 to 31 bits.
+     - DR-8, R2-1, R2-3, mutants 11 and 22
    * - ``+test=resets``
      - A core reset in the middle of a triangle with varyings in flight and
        the ring idle; a new header is offered in the first cycle after the
@@ -201,7 +208,12 @@ cycles.
      - Defaults of every register, unlisted addresses, write patterns and
        read-back, writes to read-only registers, back-to-back packets to one
        register, packets for other nodes (hop count 1, 2, 5 and 63, done
-       set). Counters read throughout 24 random triangles with cull_pos set,
+       set). With CONTROL, SCISSOR_X and SCISSOR_Y at values other than
+       their defaults, every other address from 0x03 to 0xFF is written
+       with random data, and each write is followed by a read of the three.
+       A CONTROL write then sends the configuration to the core, and a
+       square must be clipped to exactly the scissor written before.
+       Counters read throughout 24 random triangles with cull_pos set,
        ``quad_ready`` random and bubbles on the stream, then at idle.
        ``enable`` cleared holds ``tri_ready`` low for 300 cycles, and the
        stream resumes when it is set.
@@ -285,10 +297,57 @@ rise are lost and the node answers from the fourth, while :doc:`interface`
 says that it accepts packets from the next cycle. The ring has no
 backpressure, so either the node or the interface must change.
 
+Mutants
+-------
+
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
+control logic. The first draw caught 27 of 30 and 19 of 20. Its four
+survivors are listed below with the run that now catches them, each checked
+against a copy of the RTL with the same fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by
+   * - 7
+     - bit 4 of the address stuck at 0 where the ring node decodes a
+       SCISSOR_X write, so a write to CULLED (0x11) writes the scissor
+     - ``ring_registers``
+   * - 11
+     - in lane 1 (fragments 1 and 3), bit 62 of the z shifter after the
+       shifts by 1 to 16 stuck at 0
+     - ``fp_specials``
+   * - 22
+     - in lane 0 (fragments 0 and 2), bit 59 of the window magnitude after
+       the conditional negate stuck at 0
+     - ``fp_specials``
+   * - 97
+     - stage 1 of ``tsi_setup_attr`` loads the base exponent while the
+       pipeline stalls
+     - none
+
+Mutant 97 acts only while attribute setup stalls, which happens only when
+the write queue of the bank it writes is full. Setup never writes one bank in
+two consecutive cycles, and a queue drains in every cycle without a read of
+its bank, so it can be full at a write only after reads of that bank in three
+of four consecutive cycles. The read stream has not been seen to do that. A
+bounded model check of ``tsi_issue`` and ``tsi_coef_store``, with any quad
+stream and any launcher, found no write to a full queue within 35 cycles of
+reset, and no run of the bench meets one. The mutant is therefore taken to
+be unreachable from the ports, but this is not proved.
+
+The RTL has changed since, and the draw with it. On the latest RTL the runs
+catch 29 of 30 (two more proved equivalent) and 19 of 20 (one more proved
+equivalent). The survivors are mutant 97 and a generate bit of the rounding
+add for w2 in ``tsi_bary`` stuck at 0, which changes a weight only when the
+sum is just above a rounding tie. No run aims at that case yet.
+
 Not covered
 -----------
 
-The runs have not been made on a netlist, and no mutants have been drawn.
+The runs have not been made on a netlist.
 The counters are not run to their wrap. Scan is held off. Verilator simulates
 two states, so the check for unknown control outputs can fail only in a
 four-state simulator. LANES other than 2 is not run.

@@ -555,6 +555,232 @@ task automatic send_tie_case();
   send(t);
 endtask
 
+// fused-sum window
+
+function automatic real fp24_real(logic [23:0] value);
+  if (value[22:16] == 7'd0)
+    return 0.0;
+  return $bitstoreal({value[23], 11'(int'(value[22:16]) - 63 + 1023), value[15:0], 36'h0});
+endfunction
+
+function automatic int top_bit(logic [127:0] value);
+  for (int j = 127; j >= 0; j--)
+    if (value[j])
+      return j;
+  return -1;
+endfunction
+
+// leading one of the window magnitude and the right shift of z (-1 where z is not shifted), with x at bits 101 to 68
+function automatic void window_position(logic [71:0] coef, logic [23:0] w1, logic [23:0] w2, output int lead, output int z_shift);
+  longint magnitude[3];
+  int scale[3];
+  bit negative[3];
+  int order[3];
+  int swap;
+  logic [23:0] weight;
+  logic [23:0] delta;
+  logic signed [127:0] window;
+  logic signed [127:0] z_term;
+  int x;
+  int y;
+  int z;
+
+  magnitude[0] = coef[22:16] == 7'd0 ? 0 : longint'({1'b1, coef[15:0]}) << 17;
+  scale[0] = coef[22:16] == 7'd0 ? 0 : int'(coef[22:16]) + 62;
+  negative[0] = coef[23];
+  for (int p = 1; p < 3; p++) begin
+    weight = p == 1 ? w1 : w2;
+    delta = coef[24*p +: 24];
+    if (weight[22:16] == 7'd0 || delta[22:16] == 7'd0) begin
+      magnitude[p] = 0;
+      scale[p] = 0;
+    end else begin
+      magnitude[p] = longint'({1'b1, weight[15:0]}) * longint'({1'b1, delta[15:0]});
+      scale[p] = int'(weight[22:16]) + int'(delta[22:16]);
+    end
+    negative[p] = weight[23] ^ delta[23];
+  end
+
+  order = '{2, 1, 0};
+  for (int i = 0; i < 2; i++)
+    for (int j = 0; j < 2 - i; j++)
+      if (scale[order[j+1]] > scale[order[j]]) begin
+        swap = order[j];
+        order[j] = order[j+1];
+        order[j+1] = swap;
+      end
+  x = order[0];
+  y = order[1];
+  z = order[2];
+
+  z_shift = -1;
+  window = 128'(magnitude[x]) << 68;
+  if (negative[x])
+    window = -window;
+  if (scale[x] - scale[y] <= 34) begin
+    window = window + (negative[y] ? -(128'(magnitude[y]) << (68 - scale[x] + scale[y])) : 128'(magnitude[y]) << (68 - scale[x] + scale[y]));
+    z_term = 128'(magnitude[z]) << 68;
+    if (negative[z])
+      z_term = -z_term;
+    if (window == 0) begin
+      window = z_term;
+    end else begin
+      z_shift = scale[x] - scale[z];
+      window = window + (z_term >>> (z_shift > 127 ? 127 : z_shift));
+    end
+  end
+  lead = top_bit(window < 0 ? -window : window);
+endfunction
+
+// two terms cancel to about 2^residual units of the larger and the third lies gap binades below. In kind 0 the
+// products cancel, in kinds 1 and 2 the base cancels w1 d1 or w2 d2.
+function automatic logic [71:0] cancelling_terms(logic [23:0] w1, logic [23:0] w2, int kind, int residual, int gap, int scale);
+  longint weight_significand[2];
+  int weight_exponent[2];
+  int keep;
+  int other;
+  longint significand;
+  longint product;
+  longint partner;
+  longint remainder;
+  longint best;
+  int partner_exponent;
+  logic [23:0] term[3];
+  bit negative;
+
+  weight_significand = '{longint'({1'b1, w1[15:0]}), longint'({1'b1, w2[15:0]})};
+  weight_exponent = '{int'(w1[22:16]), int'(w2[22:16])};
+  keep = kind == 2 ? 1 : 0;
+  other = 1 - keep;
+  best = 64'h7fff_ffff_ffff_ffff;
+  negative = 1'(random32());
+
+  for (int tries = 0; tries < 4000 && best >= (longint'(1) << residual); tries++) begin
+    significand = 65536 + longint'(random32() % 65536);
+    product = weight_significand[keep] * significand;
+    if (kind == 0) begin
+      // the other product, in half units of the first one's last bit
+      partner_exponent = scale - weight_exponent[other];
+      partner = (product + weight_significand[other] / 2) / weight_significand[other];
+      if (partner >= 131072) begin
+        partner = (product + weight_significand[other]) / (2 * weight_significand[other]);
+        partner_exponent++;
+      end else if (partner < 65536) begin
+        partner = (2 * product + weight_significand[other] / 2) / weight_significand[other];
+        partner_exponent--;
+      end
+      remainder = 2 * product - weight_significand[other] * partner * (longint'(1) << (1 + partner_exponent - scale + weight_exponent[other]));
+      remainder = remainder / 2;
+    end else if (product >= longint'(1) << 33) begin
+      partner = (product + 65536) >> 17;
+      partner_exponent = scale - 62;
+      remainder = product - (partner << 17);
+    end else begin
+      partner = (product + 32768) >> 16;
+      partner_exponent = scale - 63;
+      remainder = product - (partner << 16);
+    end
+    if (partner < 65536 || partner >= 131072 || remainder == 0)
+      continue;
+    if ((remainder < 0 ? -remainder : remainder) < best) begin
+      best = remainder < 0 ? -remainder : remainder;
+      term[1 + keep] = {negative, 7'(scale - weight_exponent[keep]), 16'(significand)};
+      if (kind == 0) begin
+        term[1 + other] = {negative ^ w1[23] ^ w2[23] ^ 1'b1, 7'(partner_exponent), 16'(partner)};
+        term[0] = {1'(random32()), 7'(scale - gap - 62), 16'(random32())};
+      end else begin
+        term[0] = {negative ^ (keep == 0 ? w1[23] : w2[23]) ^ 1'b1, 7'(partner_exponent), 16'(partner)};
+        term[1 + other] = {1'(random32()), 7'(scale - gap - weight_exponent[other]), 16'(random32())};
+      end
+    end
+  end
+  return {term[2], term[1], term[0]};
+endfunction
+
+// weights of a quad whose fragments all have both weights of moderate size
+task automatic moderate_weights(tsi_triangle t, output logic [23:0] w1[4], output logic [23:0] w2[4], output bit found);
+  tsi_setup_t setup;
+  tsi_walk walk;
+  bit moderate;
+
+  setup = edge_setup(t.x[0], t.y[0], t.x[1], t.y[1], t.x[2], t.y[2], core_cfg);
+  walk = new();
+  walk.run(setup);
+  found = 1'b0;
+  foreach (walk.mask[q]) begin
+    if (found || walk.mask[q] == 4'h0)
+      continue;
+    moderate = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      fragment_weights(setup, {walk.qx[q], 1'(i % 2)}, {walk.qy[q], 1'(i / 2)}, w1[i], w2[i]);
+      moderate = moderate && int'(w1[i][22:16]) >= 50 && int'(w1[i][22:16]) <= 64
+                          && int'(w2[i][22:16]) >= 50 && int'(w2[i][22:16]) <= 64;
+    end
+    found = moderate;
+  end
+endtask
+
+// each component is planned for one fragment of the quad, all four in turn, so that both lanes see sums whose
+// leading one lands in the middle of the window with z shifted across it
+task automatic send_window_cases(int triangles);
+  tsi_triangle t;
+  logic [23:0] w1[4];
+  logic [23:0] w2[4];
+  logic [71:0] planned;
+  logic [71:0] coef;
+  logic [31:0] a0;
+  bit found;
+  int fragment;
+  int kinds[4];
+  int lead;
+  int z_shift;
+  int middle[2];
+  int shifted[2];
+  int mismatched;
+  int x;
+  int y;
+
+  kinds = '{0, 1, 0, 2};
+  middle = '{0, 0};
+  shifted = '{0, 0};
+  mismatched = 0;
+  for (int k = 0; k < triangles; k++) begin
+    found = 1'b0;
+    for (int tries = 0; tries < 100 && !found; tries++) begin
+      x = centre(uniform(20, 120)) + uniform(-128, 127);
+      y = centre(uniform(20, 120)) + uniform(-128, 127);
+      t = triangle(x, y, x + uniform(300, 1500), y + uniform(-400, 400), x + uniform(-400, 400), y + uniform(300, 1500), 32);
+      moderate_weights(t, w1, w2, found);
+    end
+    `CHECK(found, "window cases: no triangle with a quad of moderate weights")
+    for (int c = 0; c < 32; c++) begin
+      fragment = c % 4;
+      planned = cancelling_terms(w1[fragment], w2[fragment], kinds[(c / 4) % 4], uniform(4, 12), uniform(16, 40), uniform(120, 140));
+      a0 = fp24_to_fp32(planned[23:0]);
+      set_component(t, c, a0, fp32(fp24_real(planned[23:0]) + fp24_real(planned[47:24])), fp32(fp24_real(planned[23:0]) + fp24_real(planned[71:48])));
+      coef = coefficients(t.attr[c][0], t.attr[c][1], t.attr[c][2]);
+      case (kinds[(c / 4) % 4])
+        0: mismatched += coef != planned;
+        1: mismatched += coef[47:0] != planned[47:0];
+        default: mismatched += {coef[71:48], coef[23:0]} != {planned[71:48], planned[23:0]};
+      endcase
+      window_position(coef, w1[fragment], w2[fragment], lead, z_shift);
+      if (lead >= 0 && lead <= 79) begin
+        middle[fragment % 2]++;
+        if (z_shift >= 6 && z_shift <= 31)
+          shifted[fragment % 2]++;
+      end
+    end
+    send(t);
+  end
+  $display("window cases: lead at or below bit 79 in %0d and %0d, with z shifted by 6 to 31 in %0d and %0d (fragments 0 and 2, 1 and 3)",
+           middle[0], middle[1], shifted[0], shifted[1]);
+  `CHECK(mismatched == 0, $sformatf("window cases: %0d components do not give the planned coefficients", mismatched))
+  for (int lane = 0; lane < 2; lane++)
+    `CHECK(middle[lane] >= 4 * triangles && shifted[lane] >= 2 * triangles,
+           $sformatf("window cases: fragments %0d and %0d reach the middle of the window %0d times, %0d of them with z shifted by 6 to 31", lane, lane + 2, middle[lane], shifted[lane]))
+endtask
+
 task automatic test_fp_specials();
   tsi_triangle t;
   tsi_cfg_t window;
@@ -639,6 +865,9 @@ task automatic test_fp_specials();
   send(t);
   drain();
   configure(ENABLE);
+
+  send_window_cases(4);
+  drain();
 endtask
 
 // resets of each domain alone
@@ -820,6 +1049,28 @@ task automatic test_ring_registers();
   status_expect = -1;
   ring_check(TRIANGLES);
   ring_check(QUADS);
+
+  // writes elsewhere never reach the configuration
+  ring_write(CONTROL, ENABLE | CULL_NEG);
+  ring_write(SCISSOR_X, (45 << 16) | 37);
+  ring_write(SCISSOR_Y, (28 << 16) | 23);
+  for (int address = 3; address < 256; address++) begin
+    ring_send.push_back(packet(6'd0, 1'b0, 1'b1, 8'(address), random32()));
+    ring_send.push_back(packet(6'd0, 1'b0, 1'b0, CONTROL, 32'h0));
+    ring_send.push_back(packet(6'd0, 1'b0, 1'b0, SCISSOR_X, 32'h0));
+    ring_send.push_back(packet(6'd0, 1'b0, 1'b0, SCISSOR_Y, 32'h0));
+  end
+  ring_flush();
+
+  // a CONTROL write sends the whole copy to the core
+  ring_write(CONTROL, ENABLE);
+  ring_cycles(SETTLE_RING_CYCLES);
+  core_cfg = decode_cfg(reg_control, reg_scissor_x, reg_scissor_y);
+  clear_coverage();
+  send_square(30, 15, 50, 35, 1'b0, 2);
+  drain();
+  check_coverage(37, 23, 46, 29, "square clipped by a scissor written before 253 writes to other addresses");
+  configure(ENABLE);
 
   // back-to-back packets
   ring_send.push_back(packet(6'd0, 1'b0, 1'b1, SCISSOR_X, 32'h0010_0020));
