@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who saw only the
 requirements and the plan. A second set of cases was raised later against the
 same plan. Every finding below is folded into :doc:`plan` and
 :doc:`interface`. The last column names the test or run in this repository
-that covers it, and its state.
+that covers it. Every bench run named there passes at the commit of this
+table unless the row says otherwise.
 
 Findings of the first review
 ----------------------------
@@ -49,7 +50,8 @@ Findings of the first review
      - high
      - Operand select, Booth recoding and exponent sums sit in front of the
        clone registers; FP24 to FP32 moves into the varying port register.
-     - ``scripts/stage_balance.tcl`` on the placed database
+     - ``scripts/check_balance.tcl`` on the placed database: the
+       barycentric unit passes, the lane does not yet (run r03)
    * - DR-5
      - The per-cycle budget of 770 ps ignored scan flops, setup, skew and
        OCV; the typical-only SRAM views hide a 310 ps read at SS.
@@ -94,7 +96,8 @@ Findings of the first review
        and loads the reset synchronizer with thousands of sinks.
      - medium
      - Only control state is reset.
-     - four-state Icarus simulation ``scripts/xcheck`` (not yet written)
+     - four-state Icarus simulation ``scripts/xcheck.sh`` (passes: no
+       control output unknown after reset)
 
 Cases raised later
 ------------------
