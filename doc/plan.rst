@@ -286,8 +286,9 @@ normalized edges, never values biased for the fill rule.
 
 The unit forms both weights of one fragment per cycle in four stages: s1
 selects the fragment and forms |E|, s2 counts leading zeros, normalizes and
-recodes, s3 forms the partial products in a carry-save tree, and s4 adds,
-rounds and assembles the quad. The bits of |E| below Es are dropped without entering the sticky bit. The
+recodes, s3 forms the partial products in a carry-save tree, adds half an ulp for
+both positions of the leading one and forms the first carry level of each
+final add, and s4 completes the two adds, rounds and assembles the quad. The bits of |E| below Es are dropped without entering the sticky bit. The
 weights are exact to about 2^-16 relative and take any sign, since helper
 pixels lie outside the triangle.
 
@@ -372,9 +373,11 @@ wide, with no case analysis.
    * - s5
      - 105-bit window add; all-zero flags of each 8-bit block
    * - s6
-     - conditional negate, leading-zero count tree
+     - conditional negate, leading-zero count tree, normalization shift
+       by 64
    * - s7
-     - last count level, normalization, exponent and limit flags
+     - last count level, normalization by the low six count bits, exponent
+       and limit flags
    * - s8
      - round to nearest even, saturate, flush, result register
 

@@ -211,14 +211,15 @@ and the per-lane registers are the clones that drive the datapath.
      - 72, 72
      - heads of the bank 0 and bank 1 holding queues, laid out as ``cw_data``
    * - ``coef_sel``
-     - 1
-     - 1 selects ``coef_odd``
+     - SELECTS
+     - 1 selects ``coef_odd``; with two copies, bit 0 steers the exponent
+       fields and bit 1 the rest
    * - ``wpair_a``, ``wpair_b``
      - 48, 48
      - [23:0] w1 and [47:24] w2 of two fragments
    * - ``wpair_sel``
-     - 1
-     - 1 selects ``wpair_b``
+     - SELECTS
+     - 1 selects ``wpair_b``, with the bits as for ``coef_sel``
    * - ``out_valid``
      - 1
      - s8 holds a result
@@ -232,7 +233,9 @@ second. On the issue side the signals are ``lane_valid``, ``lane_coef_even``,
 ``lane_coef_odd``, ``lane_coef_sel``, ``lane_wpair_a`` and ``lane_wpair_b``
 (LANES x 48 bits; lane j takes bits 48j+47:48j, fragment j in a and j + 2 in
 b), ``lane_wpair_sel`` and ``lane_clk_en``, which enables the lane clock
-gate. ``lane_out_valid`` and ``lane_out_result`` (LANES and LANES x 24 bits)
+gate. The lanes are built with SELECTS = 2. ``lane_coef_sel`` and
+``lane_wpair_sel`` are LANES x 2 bits and lane j takes bits 2j+1:2j. Every
+bit is a register copy of its own and all copies hold the same value. ``lane_out_valid`` and ``lane_out_result`` (LANES and LANES x 24 bits)
 carry the results to the varying pack. Note that ``qw_ready`` depends on
 ``qw_retire`` without a register.
 

@@ -257,8 +257,8 @@ module tsi_bary (
   assign normalized1 = 18'((s1_magnitude1 << zeros1) >> 30);
   assign normalized2 = 18'((s1_magnitude2 << zeros2) >> 30);
 
-  logic [24:0] s2_rcp_y1;
-  logic [24:0] s2_rcp_y2;
+  logic [1:0][24:0] s2_rcp_y1;
+  logic [1:0][24:0] s2_rcp_y2;
   logic [26:0] s2_digits1;
   logic [26:0] s2_digits2;
   logic [6:0]  s2_exponent1;
@@ -277,21 +277,23 @@ module tsi_bary (
     s2_comp_m1 <= s1_comp_m1;
   end
 
-  // one copy of Y for each product, and two copies of the digits, one for
-  // each half of every row
+  // two copies of Y for each product, one for digits 0 to 4 and one for the
+  // rest, and two copies of the digits, one for each half of every row
   // a zero edge value clears its Y, so that the product and then the weight
   // come out as +0 with the exponent and sign cleared here
   logic [26:0] s2_upper1;
   logic [26:0] s2_upper2;
 
-  (* keep *)
-  always_ff @(posedge pipe_clk) begin
-    s2_rcp_y1 <= zero1 ? 25'd0 : s1_rcp_y;
-  end
+  for (genvar c = 0; c < 2; c++) begin : rcp_copy
+    (* keep *)
+    always_ff @(posedge pipe_clk) begin
+      s2_rcp_y1[c] <= zero1 ? 25'd0 : s1_rcp_y;
+    end
 
-  (* keep *)
-  always_ff @(posedge pipe_clk) begin
-    s2_rcp_y2 <= zero2 ? 25'd0 : s1_rcp_y;
+    (* keep *)
+    always_ff @(posedge pipe_clk) begin
+      s2_rcp_y2[c] <= zero2 ? 25'd0 : s1_rcp_y;
+    end
   end
 
   (* keep *)
@@ -320,7 +322,7 @@ module tsi_bary (
   // excess 2^(26+2j) of each row
   // returns {carry, sum}
   function automatic logic [85:0] reduce(input logic [26:0] digits, input logic [26:0] digits_upper,
-                                         input logic [24:0] y);
+                                         input logic [1:0][24:0] y_halves);
     logic [42:0] rows [11];
     logic [42:0] level1 [8];
     logic [42:0] level2 [6];
@@ -329,9 +331,11 @@ module tsi_bary (
     logic [12:0] multiple_lower;
     logic [12:0] multiple_upper;
     logic [42:0] excess;
+    logic [24:0] y;
 
     excess = '0;
     for (int j = 0; j < 9; j++) begin
+      y = y_halves[j / 5];
       multiple_lower = ({13{digits[9+j]}} & y[12:0]) | ({13{digits[18+j]}} & {y[11:0], 1'b0});
       multiple_upper = ({13{digits_upper[9+j]}} & {1'b0, y[24:13]}) | ({13{digits_upper[18+j]}} & y[24:12]);
       rows[j] = '0;
@@ -339,7 +343,7 @@ module tsi_bary (
       rows[j][2*j+13 +: 14] = {!digits_upper[j], digits_upper[j] ? ~multiple_upper : multiple_upper};
       excess = excess + (43'd1 << (26 + 2 * j));
     end
-    rows[9] = 43'(y) << 18;
+    rows[9] = 43'(y_halves[1]) << 18;
     rows[10] = -excess;
     for (int j = 0; j < 9; j++) begin
       rows[j+1][2*j] = digits_upper[j];
@@ -380,21 +384,74 @@ module tsi_bary (
   assign {product_carry1, product_sum1} = reduce(s2_digits1, s2_upper1, s2_rcp_y1);
   assign {product_carry2, product_sum2} = reduce(s2_digits2, s2_upper2, s2_rcp_y2);
 
-  logic [42:0] s3_sum1;
-  logic [42:0] s3_carry1;
-  logic [42:0] s3_sum2;
-  logic [42:0] s3_carry2;
+  // half an ulp is added here for both positions of the leading one, and
+  // the first carry level of each final add is formed, so that stage 4
+  // starts from half sums and generates over spans of two bits
+  // returns {tie pattern, generate, half}
+  function automatic logic [110:0] add_half(input logic [42:0] sum, input logic [42:0] carry,
+                                            input int position);
+    logic [42:0] unit;
+    logic [42:0] rounded_sum;
+    logic [42:0] rounded_carry;
+    logic [42:0] half;
+    logic [42:0] generate_bits;
+    logic [24:0] pattern;
+
+    unit = 43'd1 << position;
+    rounded_sum = sum ^ carry ^ unit;
+    rounded_carry = ((sum & carry) | ((sum | carry) & unit)) << 1;
+    half = rounded_sum ^ rounded_carry;
+    generate_bits = rounded_sum & rounded_carry;
+
+    // the pattern is all ones exactly when the sum is zero up to the
+    // rounding position
+    pattern = ~(half[24:0] ^ {rounded_sum[23:0] | rounded_carry[23:0], 1'b0});
+    for (int i = 0; i < 25; i++) begin
+      if (i > position) pattern[i] = 1'b1;
+    end
+    return {pattern, generate_bits | (half & (generate_bits << 1)), half};
+  endfunction
+
+  logic [42:0] s3_low_half1;
+  logic [42:0] s3_low_generate1;
+  logic [42:0] s3_high_half1;
+  logic [42:0] s3_high_generate1;
+  logic [42:0] s3_low_half2;
+  logic [42:0] s3_low_generate2;
+  logic [42:0] s3_high_half2;
+  logic [42:0] s3_high_generate2;
+  logic [24:0] s3_low_zero1;
+  logic [24:0] s3_high_zero1;
+  logic [24:0] s3_low_zero2;
+  logic [24:0] s3_high_zero2;
   logic [20:0] s3_raised1;
   logic [20:0] s3_raised2;
   logic        s3_sign1;
   logic        s3_sign2;
   logic [4:0]  s3_comp_m1;
+  logic [110:0] low1;
+  logic [110:0] high1;
+  logic [110:0] low2;
+  logic [110:0] high2;
+
+  assign low1 = add_half(product_sum1, product_carry1, 23);
+  assign high1 = add_half(product_sum1, product_carry1, 24);
+  assign low2 = add_half(product_sum2, product_carry2, 23);
+  assign high2 = add_half(product_sum2, product_carry2, 24);
 
   always_ff @(posedge pipe_clk) begin
-    s3_sum1 <= product_sum1;
-    s3_carry1 <= product_carry1;
-    s3_sum2 <= product_sum2;
-    s3_carry2 <= product_carry2;
+    s3_low_half1 <= low1[42:0];
+    s3_low_generate1 <= low1[85:43];
+    s3_low_zero1 <= low1[110:86];
+    s3_high_half1 <= high1[42:0];
+    s3_high_generate1 <= high1[85:43];
+    s3_high_zero1 <= high1[110:86];
+    s3_low_half2 <= low2[42:0];
+    s3_low_generate2 <= low2[85:43];
+    s3_low_zero2 <= low2[110:86];
+    s3_high_half2 <= high2[42:0];
+    s3_high_generate2 <= high2[85:43];
+    s3_high_zero2 <= high2[110:86];
     s3_raised1 <= {s2_exponent1 + 7'd2, s2_exponent1 + 7'd1, s2_exponent1};
     s3_raised2 <= {s2_exponent2 + 7'd2, s2_exponent2 + 7'd1, s2_exponent2};
     s3_sign1 <= s2_sign1;
@@ -405,24 +462,31 @@ module tsi_bary (
   end
 
   // stage 4: final add with rounding to 17 bits, nearest even
-  // half an ulp is added for both positions of the leading one, in two
-  // adders; bits 42:41 of the lower sum are set exactly when the higher
-  // position applies, and a tie clears the last bit
-  function automatic logic zero_sum(input logic [24:0] sum, input logic [24:0] carry, input int width);
-    logic [24:0] pattern;
-    pattern = ~((sum ^ carry) ^ {sum[23:0] | carry[23:0], 1'b0});
-    for (int i = 0; i < 25; i++) begin
-      if (i >= width) pattern[i] = 1'b1;
+  // one adder for each position of the leading one; bits 42:41 of the lower
+  // sum are set exactly when the higher position applies, and a tie clears
+  // the last bit
+  function automatic logic [42:0] carry_add(input logic [42:0] half,
+                                            input logic [42:0] pair_generate);
+    logic [42:0] generate_bits;
+    logic [42:0] propagate;
+    generate_bits = pair_generate;
+    propagate = half & {half[41:0], 1'b0};
+    for (int span = 2; span < 43; span = span * 2) begin
+      for (int i = 42; i >= span; i--) begin
+        generate_bits[i] = generate_bits[i] | (propagate[i] & generate_bits[i-span]);
+        propagate[i] = propagate[i] & propagate[i-span];
+      end
     end
-    return &pattern;
+    return half ^ {generate_bits[41:0], 1'b0};
   endfunction
 
-  function automatic logic [23:0] round_weight(input logic [42:0] sum, input logic [42:0] carry,
+  function automatic logic [23:0] round_weight(input logic [42:0] low_half,
+                                               input logic [42:0] low_generate,
+                                               input logic [24:0] low_zero,
+                                               input logic [42:0] high_half,
+                                               input logic [42:0] high_generate,
+                                               input logic [24:0] high_zero,
                                                input logic [20:0] raised, input logic sign);
-    logic [42:0] low_sum;
-    logic [42:0] low_carry;
-    logic [42:0] high_sum;
-    logic [42:0] high_carry;
     logic [1:0]  low_top;
     logic [15:0] low_fraction;
     logic        high_top;
@@ -433,16 +497,12 @@ module tsi_bary (
     logic [15:0] fraction;
     logic [6:0]  exponent;
 
-    low_sum = sum ^ carry ^ (43'd1 << 23);
-    low_carry = ((sum & carry) | ((sum | carry) & (43'd1 << 23))) << 1;
-    high_sum = sum ^ carry ^ (43'd1 << 24);
-    high_carry = ((sum & carry) | ((sum | carry) & (43'd1 << 24))) << 1;
-    low_top = 2'((low_sum + low_carry) >> 41);
-    low_fraction = 16'((low_sum + low_carry) >> 24);
-    high_top = 1'((high_sum + high_carry) >> 42);
-    high_fraction = 16'((high_sum + high_carry) >> 25);
-    tie_low = zero_sum(low_sum[24:0], low_carry[24:0], 24);
-    tie_high = zero_sum(high_sum[24:0], high_carry[24:0], 25);
+    low_top = 2'(carry_add(low_half, low_generate) >> 41);
+    low_fraction = 16'(carry_add(low_half, low_generate) >> 24);
+    high_top = 1'(carry_add(high_half, high_generate) >> 42);
+    high_fraction = 16'(carry_add(high_half, high_generate) >> 25);
+    tie_low = &low_zero;
+    tie_high = &high_zero;
 
     upper = |low_top;
     if (upper) begin
@@ -458,8 +518,12 @@ module tsi_bary (
   logic [23:0] weight1;
   logic [23:0] weight2;
 
-  assign weight1 = round_weight(s3_sum1, s3_carry1, s3_raised1, s3_sign1);
-  assign weight2 = round_weight(s3_sum2, s3_carry2, s3_raised2, s3_sign2);
+  assign weight1 = round_weight(s3_low_half1, s3_low_generate1, s3_low_zero1,
+                                s3_high_half1, s3_high_generate1, s3_high_zero1,
+                                s3_raised1, s3_sign1);
+  assign weight2 = round_weight(s3_low_half2, s3_low_generate2, s3_low_zero2,
+                                s3_high_half2, s3_high_generate2, s3_high_zero2,
+                                s3_raised2, s3_sign2);
 
   // quad assembly; weights shift in from the top, fragment 0 ends at the bottom
   logic s4_weight_clk;

@@ -26,10 +26,10 @@ module tsi_issue #(
   output logic                  lane_valid,
   output logic [71:0]           lane_coef_even,
   output logic [71:0]           lane_coef_odd,
-  output logic                  lane_coef_sel,
+  output logic [LANES*2-1:0]    lane_coef_sel,
   output logic [LANES*48-1:0]   lane_wpair_a,
   output logic [LANES*48-1:0]   lane_wpair_b,
-  output logic                  lane_wpair_sel,
+  output logic [LANES*2-1:0]    lane_wpair_sel,
   output logic                  lane_clk_en,
 
   output logic                  free_valid,
@@ -276,13 +276,28 @@ module tsi_issue #(
     end
   end
 
+  // Each lane has two copies of parity and half, one for the operand
+  // exponents and one for the rest, because one register cannot reach the
+  // 240 operand mux selects of two lanes in time. The copies load exactly as
+  // the originals do. Lane j takes bits 2j+1:2j.
+  for (genvar copy = 0; copy < LANES * 2; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_coef_sel[copy]  <= 1'b0;
+        lane_wpair_sel[copy] <= 1'b0;
+      end else if (busy) begin
+        lane_coef_sel[copy]  <= (parity ^ half) && !lane_done;
+        lane_wpair_sel[copy] <= !half;
+      end
+    end
+  end
+
   assign lane_valid     = busy;
   assign lane_coef_even = entry[0][0];
   assign lane_coef_odd  = entry[1][0];
-  assign lane_coef_sel  = parity;
   assign lane_wpair_a   = wpair_a;
   assign lane_wpair_b   = wpair_b;
-  assign lane_wpair_sel = half;
 
   // lane clock until s8 drains
   assign lane_clk_en = rst || transfer || active || lane_recent;

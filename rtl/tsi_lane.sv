@@ -1,15 +1,17 @@
-module tsi_lane (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        in_valid,
-  input  logic [71:0] coef_even,
-  input  logic [71:0] coef_odd,
-  input  logic        coef_sel,
-  input  logic [47:0] wpair_a,
-  input  logic [47:0] wpair_b,
-  input  logic        wpair_sel,
-  output logic        out_valid,
-  output logic [23:0] out_result
+module tsi_lane #(
+  parameter int SELECTS = 1
+) (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_valid,
+  input  logic [71:0]        coef_even,
+  input  logic [71:0]        coef_odd,
+  input  logic [SELECTS-1:0] coef_sel,
+  input  logic [47:0]        wpair_a,
+  input  logic [47:0]        wpair_b,
+  input  logic [SELECTS-1:0] wpair_sel,
+  output logic               out_valid,
+  output logic [23:0]        out_result
 );
 
   // terms are numbered 0 (base), 1 (w1 d1) and 2 (w2 d2). Each is held as a
@@ -37,16 +39,16 @@ module tsi_lane (
     return half ^ {generate_bits[32:0], 1'b0};
   endfunction
 
-  function automatic logic [7:0] pick_gap(input logic [2:0] upper, input logic [2:0] lower,
-                                          input logic [7:0] gap_10, input logic [7:0] gap_20,
-                                          input logic [7:0] gap_01, input logic [7:0] gap_21,
-                                          input logic [7:0] gap_02, input logic [7:0] gap_12);
-    return ({8{upper[1] & lower[0]}} & gap_10)
-         | ({8{upper[2] & lower[0]}} & gap_20)
-         | ({8{upper[0] & lower[1]}} & gap_01)
-         | ({8{upper[2] & lower[1]}} & gap_21)
-         | ({8{upper[0] & lower[2]}} & gap_02)
-         | ({8{upper[1] & lower[2]}} & gap_12);
+  function automatic logic [3:0] pick_gap(input logic [2:0] upper, input logic [2:0] lower,
+                                          input logic [3:0] gap_10, input logic [3:0] gap_20,
+                                          input logic [3:0] gap_01, input logic [3:0] gap_21,
+                                          input logic [3:0] gap_02, input logic [3:0] gap_12);
+    return ({4{upper[1] & lower[0]}} & gap_10)
+         | ({4{upper[2] & lower[0]}} & gap_20)
+         | ({4{upper[0] & lower[1]}} & gap_01)
+         | ({4{upper[2] & lower[1]}} & gap_21)
+         | ({4{upper[0] & lower[2]}} & gap_02)
+         | ({4{upper[1] & lower[2]}} & gap_12);
   endfunction
 
   // valid pipeline
@@ -90,8 +92,21 @@ module tsi_lane (
   logic [1:0][23:0] delta;
   logic [1:0][23:0] weight;
 
-  assign coef = coef_sel ? coef_odd : coef_even;
-  assign weights = wpair_sel ? wpair_b : wpair_a;
+  // With two copies of each select, copy 0 steers the exponent fields, which
+  // start the longest path of s1, and copy 1 the rest. All copies carry the
+  // same value.
+  localparam logic [71:0] COEF_EXPONENT = {3{1'b0, 7'h7f, 16'h0000}};
+  localparam logic [47:0] WEIGHT_EXPONENT = {2{1'b0, 7'h7f, 16'h0000}};
+
+  always_comb begin
+    for (int b = 0; b < 72; b++) begin
+      coef[b] = (COEF_EXPONENT[b] ? coef_sel[0] : coef_sel[SELECTS-1]) ? coef_odd[b] : coef_even[b];
+    end
+    for (int b = 0; b < 48; b++) begin
+      weights[b] = (WEIGHT_EXPONENT[b] ? wpair_sel[0] : wpair_sel[SELECTS-1]) ? wpair_b[b]
+                                                                             : wpair_a[b];
+    end
+  end
   assign base = coef[23:0];
   assign delta[0] = coef[47:24];
   assign delta[1] = coef[71:48];
@@ -146,7 +161,7 @@ module tsi_lane (
 
   logic [1:0][8:0] s1_booth_one;
   logic [1:0][8:0] s1_booth_two;
-  logic [1:0][7:0] s1_booth_negative;
+  logic [1:0][1:0][7:0] s1_booth_negative;
   logic [1:0][16:0] s1_multiplicand;
   logic [16:0] s1_base_significand;
   logic [2:0] s1_term_zero;
@@ -158,14 +173,13 @@ module tsi_lane (
   logic [7:0] s1_gap_01;
   logic [7:0] s1_gap_02;
   logic [7:0] s1_gap_12;
-  logic s1_above_10;
-  logic s1_above_20;
-  logic s1_above_21;
+  logic [10:0] s1_above_10;
+  logic [10:0] s1_above_20;
+  logic [10:0] s1_above_21;
 
   always_ff @(posedge clk) begin
     s1_booth_one <= booth_one;
     s1_booth_two <= booth_two;
-    s1_booth_negative <= booth_negative;
     s1_multiplicand <= multiplicand;
     s1_base_significand <= {17{~term_zero[0]}} & {1'b1, base[15:0]};
     s1_term_zero <= term_zero;
@@ -177,9 +191,26 @@ module tsi_lane (
     s1_gap_01 <= scale[0] - scale[1];
     s1_gap_02 <= scale[0] - scale[2];
     s1_gap_12 <= scale[1] - scale[2];
-    s1_above_10 <= ~difference_10[8];
-    s1_above_20 <= ~difference_20[8];
-    s1_above_21 <= ~difference_21[8];
+  end
+
+  // each copy of the order flags decodes the order for one group of gates in
+  // s2, because every gap and scale mux takes the flags on each of its bits
+  for (genvar c = 0; c < 11; c++) begin : above_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s1_above_10[c] <= ~difference_10[8];
+      s1_above_20[c] <= ~difference_20[8];
+      s1_above_21[c] <= ~difference_21[8];
+    end
+  end
+
+  // copy 0 of the digit signs inverts the low thirteen bits of each partial
+  // product, copy 1 the rest and the sign extension
+  for (genvar c = 0; c < 2; c++) begin : negative_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s1_booth_negative[c] <= booth_negative;
+    end
   end
 
   // s2: partial products and compression, term order
@@ -188,6 +219,7 @@ module tsi_lane (
   logic [1:0][33:0] product_generate;
 
   for (genvar p = 0; p < 2; p++) begin : multiply
+    logic [8:0] negative_low;
     logic [8:0] negative;
     logic [8:0][17:0] field;
     logic [8:0][33:0] row;
@@ -201,12 +233,13 @@ module tsi_lane (
     logic [33:0] level4_carry;
 
     // the top digit is never negative
-    assign negative = {1'b0, s1_booth_negative[p]};
+    assign negative_low = {1'b0, s1_booth_negative[0][p]};
+    assign negative = {1'b0, s1_booth_negative[1][p]};
 
     for (genvar i = 0; i < 9; i++) begin : digit
       assign field[i] = (({18{s1_booth_one[p][i]}} & {1'b0, s1_multiplicand[p]})
                        | ({18{s1_booth_two[p][i]}} & {s1_multiplicand[p], 1'b0}))
-                      ^ {18{negative[i]}};
+                      ^ {{5{negative[i]}}, {13{negative_low[i]}}};
     end
 
     // booth rows with the sign extension folded into constant ones
@@ -241,10 +274,28 @@ module tsi_lane (
                                | (product_half[p] & ((level4_sum & level4_carry) << 1));
   end
 
-  // x has the highest scale, z the lowest
+  // x has the highest scale, z the lowest; each select is one-hot over the
+  // terms, from the flags {above_21, above_20, above_10}
+  function automatic logic [2:0] x_of(input logic [2:0] above);
+    return {above[2] & above[1], ~above[2] & above[0], ~above[0] & ~above[1]};
+  endfunction
+
+  function automatic logic [2:0] z_of(input logic [2:0] above);
+    return {~above[1] & ~above[2], ~above[0] & above[2], above[0] & above[1]};
+  endfunction
+
+  function automatic logic [2:0] y_of(input logic [2:0] above);
+    return ~x_of(above) & ~z_of(above);
+  endfunction
+
+  // flag copies: 0 to 5 the halves of the gap muxes, 6 and 7 the scales, 8
+  // and 9 the select registers, 10 the signs
+  logic [10:0][2:0] above;
   logic [2:0] x_select;
   logic [2:0] y_select;
   logic [2:0] z_select;
+  logic [2:0] x_scale;
+  logic [2:0] z_scale;
   logic [7:0] gap_xy;
   logic [7:0] gap_xz;
   logic [7:0] gap_yz;
@@ -252,17 +303,30 @@ module tsi_lane (
   logic [7:0] pair_gap;
   logic [33:0] z_mask;
 
-  assign x_select = {s1_above_21 & s1_above_20, ~s1_above_21 & s1_above_10,
-                     ~s1_above_10 & ~s1_above_20};
-  assign z_select = {~s1_above_20 & ~s1_above_21, ~s1_above_10 & s1_above_21,
-                     s1_above_10 & s1_above_20};
-  assign y_select = ~x_select & ~z_select;
-  assign gap_xy = pick_gap(x_select, y_select, s1_gap_10, s1_gap_20, s1_gap_01, s1_gap_21,
-                           s1_gap_02, s1_gap_12);
-  assign gap_xz = pick_gap(x_select, z_select, s1_gap_10, s1_gap_20, s1_gap_01, s1_gap_21,
-                           s1_gap_02, s1_gap_12);
-  assign gap_yz = pick_gap(y_select, z_select, s1_gap_10, s1_gap_20, s1_gap_01, s1_gap_21,
-                           s1_gap_02, s1_gap_12);
+  for (genvar c = 0; c < 11; c++) begin : flags
+    assign above[c] = {s1_above_21[c], s1_above_20[c], s1_above_10[c]};
+  end
+
+  assign x_select = x_of(above[10]);
+  assign y_select = y_of(above[10]);
+  assign z_select = z_of(above[10]);
+  assign x_scale = x_of(above[6]);
+  assign z_scale = z_of(above[7]);
+
+  for (genvar h = 0; h < 2; h++) begin : gap_half
+    assign gap_xy[4*h +: 4] = pick_gap(x_of(above[h]), y_of(above[h]),
+                                       s1_gap_10[4*h +: 4], s1_gap_20[4*h +: 4],
+                                       s1_gap_01[4*h +: 4], s1_gap_21[4*h +: 4],
+                                       s1_gap_02[4*h +: 4], s1_gap_12[4*h +: 4]);
+    assign gap_xz[4*h +: 4] = pick_gap(x_of(above[h+2]), z_of(above[h+2]),
+                                       s1_gap_10[4*h +: 4], s1_gap_20[4*h +: 4],
+                                       s1_gap_01[4*h +: 4], s1_gap_21[4*h +: 4],
+                                       s1_gap_02[4*h +: 4], s1_gap_12[4*h +: 4]);
+    assign gap_yz[4*h +: 4] = pick_gap(y_of(above[h+4]), z_of(above[h+4]),
+                                       s1_gap_10[4*h +: 4], s1_gap_20[4*h +: 4],
+                                       s1_gap_01[4*h +: 4], s1_gap_21[4*h +: 4],
+                                       s1_gap_02[4*h +: 4], s1_gap_12[4*h +: 4]);
+  end
 
   // x and y form the exact pair when y lies at most 34 bits below x
   assign near = gap_xy <= 8'd34;
@@ -296,7 +360,7 @@ module tsi_lane (
   logic [6:0] s2_z_shift;
   logic [33:0] s2_z_mask;
   logic s2_pair_gap_zero;
-  logic [1:0] s2_pair_gap_one;
+  logic [3:0] s2_pair_gap_one;
   logic s2_sign_x;
   logic s2_y_negate;
   logic s2_z_negate;
@@ -321,23 +385,31 @@ module tsi_lane (
     s2_sign_u <= near ? sign_x : sign_y;
     s2_sign_v <= near ? sign_y : sign_z;
     s2_u_zero <= |((near ? x_select : y_select) & s1_term_zero);
-    s2_scale_x <= (x_select[0] ? s1_scale[0] : 8'd0) | (x_select[1] ? s1_scale[1] : 8'd0)
-                | (x_select[2] ? s1_scale[2] : 8'd0);
-    s2_scale_z <= (z_select[0] ? s1_scale[0] : 8'd0) | (z_select[1] ? s1_scale[1] : 8'd0)
-                | (z_select[2] ? s1_scale[2] : 8'd0);
+    s2_scale_x <= ({8{x_scale[0]}} & s1_scale[0]) | ({8{x_scale[1]}} & s1_scale[1])
+                | ({8{x_scale[2]}} & s1_scale[2]);
+    s2_scale_z <= ({8{z_scale[0]}} & s1_scale[0]) | ({8{z_scale[1]}} & s1_scale[1])
+                | ({8{z_scale[2]}} & s1_scale[2]);
   end
 
   // one copy of the routing selects per 17 bits; keep stops the copies
-  // being merged
+  // being merged. y and z are routed as zero in the far case, where s4 uses
+  // neither, so that s4 needs the near flag only on the bits of x.
   for (genvar c = 0; c < 2; c++) begin : select_copy
     (* keep *)
     always_ff @(posedge clk) begin
+      s2_x_select[c] <= x_of(above[c+8]);
+      s2_y_select[c] <= near ? y_of(above[c+8]) : 3'd0;
+      s2_z_select[c] <= near ? z_of(above[c+8]) : 3'd0;
+      s2_u_select[c] <= near ? x_of(above[c+8]) : y_of(above[c+8]);
+      s2_v_select[c] <= near ? y_of(above[c+8]) : z_of(above[c+8]);
+    end
+  end
+
+  // one copy of the compare alignment per 9 bits of u
+  for (genvar c = 0; c < 4; c++) begin : gap_one_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
       s2_pair_gap_one[c] <= pair_gap == 8'd1;
-      s2_x_select[c] <= x_select;
-      s2_y_select[c] <= y_select;
-      s2_z_select[c] <= z_select;
-      s2_u_select[c] <= near ? x_select : y_select;
-      s2_v_select[c] <= near ? y_select : z_select;
     end
   end
 
@@ -368,7 +440,7 @@ module tsi_lane (
   // u is lined up with v for the pair compare
   always_comb begin
     for (int i = 0; i < 35; i++) begin
-      if (s2_pair_gap_one[i / 18])
+      if (s2_pair_gap_one[i / 9])
         u_aligned[i] = i > 0 ? u_term[i-1] : 1'b0;
       else
         u_aligned[i] = i < 34 ? u_term[i] : 1'b0;
@@ -381,17 +453,20 @@ module tsi_lane (
   logic [34:0] s3_u;
   logic [33:0] s3_v;
   logic s3_z_sticky;
-  logic s3_near;
+  logic [10:6] s3_near;
+  logic [10:0] s3_far;
   logic [3:0][5:0] s3_y_shift;
+  logic [3:0][5:0] s3_y_hold;
   logic [5:0][6:0] s3_z_shift;
+  logic [5:0][6:0] s3_z_hold;
   logic s3_pair_gap_zero;
   logic s3_pair_gap_one;
   logic s3_sign_x;
-  logic s3_y_negate;
-  logic s3_z_negate;
-  logic s3_sign_u;
-  logic s3_sign_v;
-  logic s3_u_zero;
+  logic [10:3] s3_y_flip;
+  logic [26:0] s3_z_flip;
+  logic [3:0] s3_sign_u;
+  logic [3:0] s3_sign_v;
+  logic [3:0] s3_u_zero;
   logic [7:0] s3_scale_x;
   logic [7:0] s3_scale_z;
 
@@ -402,24 +477,63 @@ module tsi_lane (
     s3_u <= u_aligned;
     s3_v <= v_term;
     s3_z_sticky <= |(z_term & s2_z_mask);
-    s3_near <= s2_near;
     s3_pair_gap_zero <= s2_pair_gap_zero;
     s3_pair_gap_one <= s2_pair_gap_one[0];
     s3_sign_x <= s2_sign_x;
-    s3_y_negate <= s2_y_negate;
-    s3_z_negate <= s2_z_negate;
-    s3_sign_u <= s2_sign_u;
-    s3_sign_v <= s2_sign_v;
-    s3_u_zero <= s2_u_zero;
     s3_scale_x <= s2_scale_x;
     s3_scale_z <= s2_scale_z;
   end
 
-  // one copy of each shift amount per 17 bits of shifter
+  // one copy of the pair signs and zero flag for each quarter of the
+  // window, so that the compare result is formed four times and each copy
+  // drives a quarter of the rows
+  for (genvar c = 0; c < 4; c++) begin : pair_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_sign_u[c] <= s2_sign_u;
+      s3_sign_v[c] <= s2_sign_v;
+      s3_u_zero[c] <= s2_u_zero;
+    end
+  end
+
+  // one copy of the row controls for each 10 bits of the window, and of the
+  // z inversion for each 4 bits, which reaches several gates on every bit;
+  // x only takes bits 68 to 101, and y bits 34 and up
+  for (genvar c = 0; c < 11; c++) begin : far_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_far[c] <= ~s2_near;
+    end
+  end
+
+  for (genvar c = 0; c < 27; c++) begin : z_flip_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_z_flip[c] <= s2_near & s2_z_negate;
+    end
+  end
+
+  for (genvar c = 3; c < 11; c++) begin : y_flip_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_y_flip[c] <= s2_near & s2_y_negate;
+    end
+  end
+
+  for (genvar c = 6; c < 11; c++) begin : near_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_near[c] <= s2_near;
+    end
+  end
+
+  // one copy of each shift amount per 17 bits of shifter, and its complement
+  // in a register of its own, so that no inverter doubles the load
   for (genvar c = 0; c < 4; c++) begin : y_shift_copy
     (* keep *)
     always_ff @(posedge clk) begin
       s3_y_shift[c] <= s2_y_shift;
+      s3_y_hold[c] <= ~s2_y_shift;
     end
   end
 
@@ -427,6 +541,7 @@ module tsi_lane (
     (* keep *)
     always_ff @(posedge clk) begin
       s3_z_shift[c] <= s2_z_shift;
+      s3_z_hold[c] <= ~s2_z_shift;
     end
   end
 
@@ -440,79 +555,135 @@ module tsi_lane (
   logic close_pair;
   logic v_larger;
   logic pair_equal;
-  logic pair_zero;
-  logic pair_sign;
-  logic pass;
-  logic far_minus;
+  logic [3:0] pair_zero;
+  logic [3:0] pair_sign;
 
   assign close_pair = s3_pair_gap_zero | s3_pair_gap_one;
   assign v_wide = {1'b0, s3_v};
   assign v_larger = close_pair & (v_wide > s3_u);
   assign pair_equal = close_pair & (v_wide == s3_u);
-  assign pair_zero = s3_u_zero | (pair_equal & (s3_sign_u ^ s3_sign_v));
-  assign pair_sign = v_larger ? s3_sign_v : s3_sign_u;
 
-  // when x and y cancel exactly, z is placed where x was and passes alone
-  assign pass = s3_near & pair_zero;
+  for (genvar r = 0; r < 4; r++) begin : pair_result
+    assign pair_zero[r] = s3_u_zero[r] | (pair_equal & (s3_sign_u[r] ^ s3_sign_v[r]));
+    assign pair_sign[r] = v_larger ? s3_sign_v[r] : s3_sign_u[r];
+  end
 
-  // far terms only leave a sticky below x, negative when it opposes x
-  assign far_minus = ~s3_near & ~pair_zero & (pair_sign ^ s3_sign_x);
-
+  // every level of the alignment shifters is an instance of its own, so
+  // that synthesis cannot merge levels, which would use each amount bit
+  // several times on every bit
+  logic [6:0][67:0] y_level;
+  logic [7:0][101:0] z_level;
   logic [67:0] y_aligned;
   logic [101:0] z_aligned;
 
-  tsi_lane_shift #(
-    .WIDTH(68),
-    .LEVELS(6),
-    .GROUP(17),
-    .COPIES(4),
-    .LEFT(1'b0)
-  ) y_shifter (
-    .value({s3_y, 34'd0}),
-    .amount(s3_y_shift),
-    .result(y_aligned)
-  );
+  assign y_level[0] = {s3_y, 34'd0};
+  assign z_level[0] = {s3_z, 68'd0};
 
-  tsi_lane_shift #(
-    .WIDTH(102),
-    .LEVELS(7),
-    .GROUP(17),
-    .COPIES(6),
-    .LEFT(1'b0)
-  ) z_shifter (
-    .value({s3_z, 68'd0}),
-    .amount(s3_z_shift),
-    .result(z_aligned)
-  );
+  for (genvar k = 0; k < 6; k++) begin : y_step
+    logic [3:0] amount;
+    logic [3:0] hold;
 
-  logic x_keep;
-  logic y_keep;
-  logic y_flip;
+    for (genvar c = 0; c < 4; c++) begin : copy
+      assign amount[c] = s3_y_shift[c][k];
+      assign hold[c] = s3_y_hold[c][k];
+    end
+
+    tsi_lane_shift #(
+      .WIDTH(68),
+      .LEVELS(1),
+      .FIRST(k),
+      .GROUP(17),
+      .COPIES(4),
+      .LEFT(1'b0)
+    ) y_shifter (
+      .value(y_level[k]),
+      .amount(amount),
+      .hold(hold),
+      .result(y_level[k+1])
+    );
+  end
+
+  for (genvar k = 0; k < 7; k++) begin : z_step
+    logic [5:0] amount;
+    logic [5:0] hold;
+
+    for (genvar c = 0; c < 6; c++) begin : copy
+      assign amount[c] = s3_z_shift[c][k];
+      assign hold[c] = s3_z_hold[c][k];
+    end
+
+    tsi_lane_shift #(
+      .WIDTH(102),
+      .LEVELS(1),
+      .FIRST(k),
+      .GROUP(17),
+      .COPIES(6),
+      .LEFT(1'b0)
+    ) z_shifter (
+      .value(z_level[k]),
+      .amount(amount),
+      .hold(hold),
+      .result(z_level[k+1])
+    );
+  end
+
+  assign y_aligned = y_level[6];
+  assign z_aligned = z_level[7];
+
+  // row controls, one set per 10 bits of the window
+  //
+  // pass: x and y cancel exactly, and z is placed where x was
+  // far_minus: far terms leave only a sticky below x, negative when it
+  // opposes x
+  // without a cancellation in the near case, y and the shifted z are used
+  logic [10:6] pass;
+  logic [10:3] y_flip;
+  logic [10:0] far_minus;
+
+  for (genvar c = 6; c < 11; c++) begin : pass_slice
+    assign pass[c] = s3_near[c] & pair_zero[c / 3];
+  end
+
+  for (genvar c = 3; c < 11; c++) begin : y_slice
+    assign y_flip[c] = s3_y_flip[c] & ~pair_zero[c / 3];
+  end
+
+  for (genvar c = 0; c < 11; c++) begin : far_slice
+    assign far_minus[c] = s3_far[c] & ~pair_zero[c / 3] & (pair_sign[c / 3] ^ s3_sign_x);
+  end
+
+  // a negated y is two's complement on its own bits, so its +1 lands at
+  // bit 34 of the x row, which is always clear
   logic y_carry;
-  logic z_shifted;
-  logic z_flip;
   logic z_carry;
   logic [104:0] x_row;
   logic [104:0] y_row;
   logic [104:0] z_row;
-  logic [104:0] z_window;
 
-  assign x_keep = ~pass;
-  assign y_keep = s3_near & ~pass;
-  assign z_shifted = s3_near & ~pass;
-  assign z_flip = s3_near & s3_z_negate;
+  assign y_carry = y_flip[3];
+  assign z_carry = s3_z_flip[0] & (pair_zero[0] | ~s3_z_sticky);
 
-  // a negated y is two's complement on its own bits, so its +1 lands at
-  // bit 34 of the x row, which is always clear
-  assign y_flip = y_keep & s3_y_negate;
-  assign y_carry = y_flip;
-  assign z_carry = z_flip & (pass | ~s3_z_sticky);
-
-  assign x_row = {3'd0, s3_x & {34{x_keep}}, 33'd0, y_carry, 34'd0};
-  assign y_row[33:0] = {34{far_minus}};
-  assign y_row[104:34] = (({3'd0, y_aligned} & {71{y_keep}}) ^ {71{y_flip}}) | {71{far_minus}};
-  assign z_window = ({3'd0, s3_z, 68'd0} & {105{pass}}) | ({3'd0, z_aligned} & {105{z_shifted}});
-  assign z_row = z_window ^ {105{z_flip}};
+  always_comb begin
+    for (int j = 0; j < 105; j++) begin
+      if (j >= 68 && j < 102)
+        x_row[j] = s3_x[j-68] & ~pass[j / 10];
+      else
+        x_row[j] = j == 34 ? y_carry : 1'b0;
+      if (j >= 34 && j < 102)
+        y_row[j] = ((y_aligned[j-34] & ~pair_zero[j / 30]) ^ y_flip[j / 10]) | far_minus[j / 10];
+      else if (j >= 102)
+        y_row[j] = y_flip[j / 10] | far_minus[j / 10];
+      else
+        y_row[j] = far_minus[j / 10];
+      if (j >= 68 && j < 102)
+        z_row[j] = ((s3_z[j-68] & pair_zero[j / 30]) | (z_aligned[j] & ~pair_zero[j / 30]))
+                 ^ s3_z_flip[j / 4];
+      else if (j < 102)
+        z_row[j] = (z_aligned[j] & ~pair_zero[j / 30]) ^ s3_z_flip[j / 4];
+      else
+        z_row[j] = s3_z_flip[j / 4];
+    end
+  end
 
   logic [103:0] row_majority;
 
@@ -528,9 +699,9 @@ module tsi_lane (
   always_ff @(posedge clk) begin
     s4_sum <= x_row ^ y_row ^ z_row;
     s4_carry <= {row_majority, z_carry};
-    s4_sticky <= s3_near ? ~pass & s3_z_sticky : ~pair_zero;
+    s4_sticky <= ~pair_zero[3] & (~s3_near[10] | s3_z_sticky);
     s4_sign_x <= s3_sign_x;
-    s4_anchor <= pass ? s3_scale_z : s3_scale_x;
+    s4_anchor <= pass[10] ? s3_scale_z : s3_scale_x;
   end
 
   // s5: window add
@@ -555,6 +726,7 @@ module tsi_lane (
   logic [103:0] s5_window;
   logic [12:0] s5_block_zero;
   logic [5:0] s5_negative;
+  logic [5:0] s5_increment;
   logic s5_sticky;
   logic s5_sign_x;
   logic [7:0] s5_anchor;
@@ -567,11 +739,12 @@ module tsi_lane (
     s5_anchor <= s4_anchor;
   end
 
-  // one copy of the sign per 18 bits of magnitude
+  // one copy of the sign and of the +1 enable per 18 bits of magnitude
   for (genvar c = 0; c < 6; c++) begin : sign_copy
     (* keep *)
     always_ff @(posedge clk) begin
       s5_negative[c] <= window[104];
+      s5_increment[c] <= window[104] & ~s4_sticky;
     end
   end
 
@@ -581,7 +754,10 @@ module tsi_lane (
   // the sticky, and without one it is ~window + 1. The count is taken on
   // ~window, so it can be one too high when the +1 carries into a new top bit.
 
-  logic [103:0] flipped;
+  // the flipped window is kept, so that each copy of the sign drives one
+  // gate per bit and not the gates of the count tree too
+  (* keep *) logic [103:0] flipped;
+  logic [103:0] increment;
   logic [103:0] zero_below;
   logic [103:0] magnitude;
 
@@ -599,7 +775,13 @@ module tsi_lane (
     assign zero_below[i] = (&(s5_block_zero | ~BLOCKS_BELOW)) & ~(|(s5_window & BITS_BELOW));
   end
 
-  assign magnitude = flipped ^ (zero_below & {104{s5_negative[0] & ~s5_sticky}});
+  always_comb begin
+    for (int i = 0; i < 104; i++) begin
+      increment[i] = s5_increment[i / 18];
+    end
+  end
+
+  assign magnitude = flipped ^ (zero_below & increment);
 
   logic [127:0] count_input;
   logic [63:0] zero_1;
@@ -643,7 +825,13 @@ module tsi_lane (
     end
   end
 
-  logic [103:0] s6_magnitude;
+  // the shift by 64 of the normalization is done here, as soon as the top
+  // count bit is known, which moves one level of the shifter out of s7
+  logic upper_zero;
+
+  assign upper_zero = zero_5[3] & zero_5[2];
+
+  logic [104:0] s6_magnitude;
   logic [1:0][5:0] s6_count;
   logic [5:0] s6_upper_zero;
   logic s6_sticky;
@@ -651,18 +839,18 @@ module tsi_lane (
   logic [7:0] s6_anchor;
 
   always_ff @(posedge clk) begin
-    s6_magnitude <= magnitude;
+    s6_magnitude <= upper_zero ? {magnitude[40:0], 64'd0} : {1'b0, magnitude};
     s6_count <= count_6;
     s6_sticky <= s5_sticky;
     s6_sign <= s5_sign_x ^ s5_negative[5];
     s6_anchor <= s5_anchor;
   end
 
-  // one copy of the top count bit per 18 bits of the normalizer
+  // one copy of the top count bit for each count mux of s7
   for (genvar c = 0; c < 6; c++) begin : upper_zero_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      s6_upper_zero[c] <= zero_5[3] & zero_5[2];
+      s6_upper_zero[c] <= upper_zero;
     end
   end
 
@@ -670,27 +858,30 @@ module tsi_lane (
 
   logic [5:0] count_low;
   logic [6:0] count;
-  logic [5:0][6:0] count_amount;
+  logic [5:0][5:0] count_amount;
   logic [104:0] normal;
 
   assign count_low = s6_upper_zero[0] ? s6_count[0] : s6_count[1];
   assign count = {s6_upper_zero[0], count_low};
 
+  // each copy of the amount has its own count mux, so that the late select
+  // reaches 18 bits of the normalizer and not all 105
   always_comb begin
     for (int c = 0; c < 6; c++) begin
-      count_amount[c] = {s6_upper_zero[c], count_low};
+      count_amount[c] = s6_upper_zero[c] ? s6_count[0] : s6_count[1];
     end
   end
 
   tsi_lane_shift #(
     .WIDTH(105),
-    .LEVELS(7),
+    .LEVELS(6),
     .GROUP(18),
     .COPIES(6),
     .LEFT(1'b1)
   ) normalizer (
-    .value({1'b0, s6_magnitude}),
+    .value(s6_magnitude),
     .amount(count_amount),
+    .hold(~count_amount),
     .result(normal)
   );
 
