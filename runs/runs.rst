@@ -49,3 +49,13 @@ count apply from global and detailed routing on.
      - not routed
      - 17,439 (57%)
      - :doc:`r03_placement`
+   * - r04
+     - the RTL of 47ccf95, from a copy of the working tree
+     - placement
+     - +13.6
+     - 0
+     - -0.2 in the two-corner session
+     - not routed
+     - not routed
+     - 17,268 (57%)
+     - :doc:`r04_fanout_and_balance`
