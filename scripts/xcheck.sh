@@ -11,4 +11,4 @@ iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb \
   $files model/sram/fakeram7_256x32.sv model/sram/fakeram7_64x256.sv \
   tests/unit/ICGx2_ASAP7_75t_L.sv tests/xcheck/xcheck_tb.sv
 vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
-tail -1 "$out/xcheck.log" | grep -q "^1 passed, 0 failed$"
+grep -qx "1 passed, 0 failed" "$out/xcheck.log"
