@@ -360,11 +360,11 @@ wide, with no case analysis.
    * - stage
      - logic
    * - s1
-     - operand select, Booth recoding of w1 and w2, term scales and their
-       differences
+     - operand select, Booth recoding of w1 and w2, term scales, and the
+       differences of the scales before zero terms are cleared
    * - s2
-     - Booth partial products and compression; term order, pair choice,
-       shift amounts, z sticky mask
+     - Booth partial products and compression; zero-term correction of the
+       order flags, term order, pair choice, shift amounts, z sticky mask
    * - s3
      - product carry-propagate adds; routing of x, y, z and of the compare
        pair; z sticky bit
@@ -373,13 +373,14 @@ wide, with no case analysis.
    * - s5
      - 105-bit window add; all-zero flags of each 8-bit block
    * - s6
-     - conditional negate, leading-zero count tree, normalization shift
-       by 64
+     - conditional negate, leading-zero count to 32-bit groups,
+       normalization shift by 64
    * - s7
-     - last count level, normalization by the low six count bits, exponent
+     - last two count levels, normalization by 32, 16, 8 and 4, exponent
        and limit flags
    * - s8
-     - round to nearest even, saturate, flush, result register
+     - normalization by 2 and 1, round to nearest even, saturate, flush,
+       result register
 
 Storage and ordering
 --------------------

@@ -146,25 +146,45 @@ module tsi_lane #(
   assign term_sign[0] = base[23];
   assign term_sign[1] = weight[0][23] ^ delta[0][23];
   assign term_sign[2] = weight[1][23] ^ delta[1][23];
-  assign scale[0] = term_zero[0] ? 8'd0 : {1'b0, base[22:16]} + 8'd62;
-  assign scale[1] = term_zero[1] ? 8'd0 : {1'b0, weight[0][22:16]} + {1'b0, delta[0][22:16]};
-  assign scale[2] = term_zero[2] ? 8'd0 : {1'b0, weight[1][22:16]} + {1'b0, delta[1][22:16]};
 
-  // ties are ordered by term number, so the order is total
-  logic [8:0] difference_10;
-  logic [8:0] difference_20;
-  logic [8:0] difference_21;
+  // exponent pairs of each term, whose sum is its raw scale
+  logic [2:0][8:0] exponent_a;
+  logic [2:0][8:0] exponent_b;
+  logic [2:0][7:0] raw_scale;
 
-  assign difference_10 = {1'b0, scale[1]} - {1'b0, scale[0]};
-  assign difference_20 = {1'b0, scale[2]} - {1'b0, scale[0]};
-  assign difference_21 = {1'b0, scale[2]} - {1'b0, scale[1]};
+  assign exponent_a[0] = {2'd0, base[22:16]};
+  assign exponent_b[0] = 9'd62;
+  assign exponent_a[1] = {2'd0, weight[0][22:16]};
+  assign exponent_b[1] = {2'd0, delta[0][22:16]};
+  assign exponent_a[2] = {2'd0, weight[1][22:16]};
+  assign exponent_b[2] = {2'd0, delta[1][22:16]};
+
+  for (genvar t = 0; t < 3; t++) begin : term_scale
+    assign raw_scale[t] = 8'(exponent_a[t] + exponent_b[t]);
+    assign scale[t] = term_zero[t] ? 8'd0 : raw_scale[t];
+  end
+
+  // The differences are taken on the raw scales, and s2 fixes up the order
+  // flags for zero terms. This keeps the zero detect beside the adders
+  // rather than in front of them.
+  logic [2:0][2:0][8:0] difference;
+
+  for (genvar a = 0; a < 3; a++) begin : difference_row
+    for (genvar b = 0; b < 3; b++) begin : difference_column
+      if (a != b) begin : pair
+        assign difference[a][b] = {1'b0, raw_scale[a]} - {1'b0, raw_scale[b]};
+      end else begin : same
+        assign difference[a][b] = 9'd0;
+      end
+    end
+  end
 
   logic [1:0][8:0] s1_booth_one;
   logic [1:0][8:0] s1_booth_two;
   logic [1:0][1:0][7:0] s1_booth_negative;
   logic [1:0][16:0] s1_multiplicand;
   logic [16:0] s1_base_significand;
-  logic [2:0] s1_term_zero;
+  logic [3:0][2:0] s1_term_zero;
   logic [2:0] s1_term_sign;
   logic [2:0][7:0] s1_scale;
   logic [7:0] s1_gap_10;
@@ -173,24 +193,26 @@ module tsi_lane #(
   logic [7:0] s1_gap_01;
   logic [7:0] s1_gap_02;
   logic [7:0] s1_gap_12;
-  logic [10:0] s1_above_10;
-  logic [10:0] s1_above_20;
-  logic [10:0] s1_above_21;
+  logic [10:0] s1_raw_above_10;
+  logic [10:0] s1_raw_above_20;
+  logic [10:0] s1_raw_above_21;
 
+  // Gaps are left raw when a term is zero. A zero term has no bits, so its
+  // shift, mask and pair compare have no effect on the sum, and the anchor
+  // takes the cleared scale.
   always_ff @(posedge clk) begin
     s1_booth_one <= booth_one;
     s1_booth_two <= booth_two;
     s1_multiplicand <= multiplicand;
     s1_base_significand <= {17{~term_zero[0]}} & {1'b1, base[15:0]};
-    s1_term_zero <= term_zero;
     s1_term_sign <= term_sign;
     s1_scale <= scale;
-    s1_gap_10 <= difference_10[7:0];
-    s1_gap_20 <= difference_20[7:0];
-    s1_gap_21 <= difference_21[7:0];
-    s1_gap_01 <= scale[0] - scale[1];
-    s1_gap_02 <= scale[0] - scale[2];
-    s1_gap_12 <= scale[1] - scale[2];
+    s1_gap_10 <= difference[1][0][7:0];
+    s1_gap_20 <= difference[2][0][7:0];
+    s1_gap_21 <= difference[2][1][7:0];
+    s1_gap_01 <= difference[0][1][7:0];
+    s1_gap_02 <= difference[0][2][7:0];
+    s1_gap_12 <= difference[1][2][7:0];
   end
 
   // each copy of the order flags decodes the order for one group of gates in
@@ -198,9 +220,18 @@ module tsi_lane #(
   for (genvar c = 0; c < 11; c++) begin : above_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      s1_above_10[c] <= ~difference_10[8];
-      s1_above_20[c] <= ~difference_20[8];
-      s1_above_21[c] <= ~difference_21[8];
+      s1_raw_above_10[c] <= ~difference[1][0][8];
+      s1_raw_above_20[c] <= ~difference[2][0][8];
+      s1_raw_above_21[c] <= ~difference[2][1][8];
+    end
+  end
+
+  // copy k of the zero flags serves flag copies 3k to 3k + 2, and copy 3
+  // also the pair zero flag
+  for (genvar c = 0; c < 4; c++) begin : term_zero_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s1_term_zero[c] <= term_zero;
     end
   end
 
@@ -303,8 +334,12 @@ module tsi_lane #(
   logic [7:0] pair_gap;
   logic [33:0] z_mask;
 
+  // ties are ordered by term number, so the order is total. A nonzero scale
+  // is at least 2, so a zero term is below every other term.
   for (genvar c = 0; c < 11; c++) begin : flags
-    assign above[c] = {s1_above_21[c], s1_above_20[c], s1_above_10[c]};
+    assign above[c] = {s1_term_zero[c/3][1] | (~s1_term_zero[c/3][2] & s1_raw_above_21[c]),
+                       s1_term_zero[c/3][0] | (~s1_term_zero[c/3][2] & s1_raw_above_20[c]),
+                       s1_term_zero[c/3][0] | (~s1_term_zero[c/3][1] & s1_raw_above_10[c])};
   end
 
   assign x_select = x_of(above[10]);
@@ -384,7 +419,7 @@ module tsi_lane #(
     s2_z_negate <= sign_z ^ sign_x;
     s2_sign_u <= near ? sign_x : sign_y;
     s2_sign_v <= near ? sign_y : sign_z;
-    s2_u_zero <= |((near ? x_select : y_select) & s1_term_zero);
+    s2_u_zero <= |((near ? x_select : y_select) & s1_term_zero[3]);
     s2_scale_x <= ({8{x_scale[0]}} & s1_scale[0]) | ({8{x_scale[1]}} & s1_scale[1])
                 | ({8{x_scale[2]}} & s1_scale[2]);
     s2_scale_z <= ({8{z_scale[0]}} & s1_scale[0]) | ({8{z_scale[1]}} & s1_scale[1])
@@ -792,9 +827,8 @@ module tsi_lane #(
   logic [15:0][2:0] count_3;
   logic [7:0] zero_4;
   logic [7:0][3:0] count_4;
-  logic [3:0] zero_5;
+  logic [3:1] zero_5;
   logic [3:0][4:0] count_5;
-  logic [1:0][5:0] count_6;
 
   // the one below the window caps the count at 104
   assign count_input = {flipped, 1'b1, 23'd0};
@@ -817,11 +851,10 @@ module tsi_lane #(
       count_4[g] = zero_3[2*g+1] ? {1'b1, count_3[2*g]} : {1'b0, count_3[2*g+1]};
     end
     for (int g = 0; g < 4; g++) begin
-      zero_5[g] = zero_4[2*g+1] & zero_4[2*g];
       count_5[g] = zero_4[2*g+1] ? {1'b1, count_4[2*g]} : {1'b0, count_4[2*g+1]};
     end
-    for (int g = 0; g < 2; g++) begin
-      count_6[g] = zero_5[2*g+1] ? {1'b1, count_5[2*g]} : {1'b0, count_5[2*g+1]};
+    for (int g = 1; g < 4; g++) begin
+      zero_5[g] = zero_4[2*g+1] & zero_4[2*g];
     end
   end
 
@@ -832,7 +865,8 @@ module tsi_lane #(
   assign upper_zero = zero_5[3] & zero_5[2];
 
   logic [104:0] s6_magnitude;
-  logic [1:0][5:0] s6_count;
+  logic [3:0][4:0] s6_count;
+  logic [5:0][1:0] s6_zero;
   logic [5:0] s6_upper_zero;
   logic s6_sticky;
   logic s6_sign;
@@ -840,41 +874,46 @@ module tsi_lane #(
 
   always_ff @(posedge clk) begin
     s6_magnitude <= upper_zero ? {magnitude[40:0], 64'd0} : {1'b0, magnitude};
-    s6_count <= count_6;
+    s6_count <= count_5;
     s6_sticky <= s5_sticky;
     s6_sign <= s5_sign_x ^ s5_negative[5];
     s6_anchor <= s5_anchor;
   end
 
-  // one copy of the top count bit for each count mux of s7
+  // one copy of the top count bits for each count mux of s7
   for (genvar c = 0; c < 6; c++) begin : upper_zero_copy
     (* keep *)
     always_ff @(posedge clk) begin
       s6_upper_zero[c] <= upper_zero;
+      s6_zero[c] <= {zero_5[3], zero_5[1]};
     end
   end
 
-  // s7: normalization and exponent
+  // s7: last count levels, normalization by 32 to 4, exponent and limit flags
 
+  logic [5:0][1:0][5:0] count_half;
   logic [5:0] count_low;
   logic [6:0] count;
-  logic [5:0][5:0] count_amount;
+  logic [5:0][3:0] count_amount;
   logic [104:0] normal;
 
-  assign count_low = s6_upper_zero[0] ? s6_count[0] : s6_count[1];
-  assign count = {s6_upper_zero[0], count_low};
-
-  // each copy of the amount has its own count mux, so that the late select
-  // reaches 18 bits of the normalizer and not all 105
-  always_comb begin
-    for (int c = 0; c < 6; c++) begin
-      count_amount[c] = s6_upper_zero[c] ? s6_count[0] : s6_count[1];
+  // each copy of the amount has its own count muxes, so that the late
+  // selects reach 18 bits of the normalizer and not all 105
+  for (genvar c = 0; c < 6; c++) begin : count_copy
+    for (genvar g = 0; g < 2; g++) begin : half
+      assign count_half[c][g] = s6_zero[c][g] ? {1'b1, s6_count[2*g]} : {1'b0, s6_count[2*g+1]};
     end
+
+    assign count_amount[c] = s6_upper_zero[c] ? count_half[c][0][5:2] : count_half[c][1][5:2];
   end
+
+  assign count_low = s6_upper_zero[0] ? count_half[0][0] : count_half[0][1];
+  assign count = {s6_upper_zero[0], count_low};
 
   tsi_lane_shift #(
     .WIDTH(105),
-    .LEVELS(6),
+    .LEVELS(4),
+    .FIRST(2),
     .GROUP(18),
     .COPIES(6),
     .LEFT(1'b1)
@@ -885,68 +924,102 @@ module tsi_lane #(
     .result(normal)
   );
 
-  // the leading one is at bit 103 of the normal form, or at 104 when the
-  // count was one too high
+  // after the last two shift levels the leading one is at bit 103, or at
+  // 104 when the count was one too high
   logic signed [9:0] exponent;
+  logic saturate_now;
+  logic saturate_up;
+  logic flush_now;
+  logic flush_up;
 
   assign exponent = signed'({2'd0, s6_anchor} - 10'd60 - {3'd0, count});
+  assign saturate_now = exponent >= 10'sd128;
+  assign saturate_up = exponent >= 10'sd127;
+  assign flush_now = exponent <= 10'sd0;
+  assign flush_up = exponent <= -10'sd1;
 
-  logic [18:0] s7_top;
+  logic [21:0] s7_top;
   logic [10:0] s7_sticky;
   logic s7_sign;
   logic [6:0] s7_exponent;
   logic [6:0] s7_exponent_up;
-  logic s7_saturate;
-  logic s7_saturate_up;
-  logic s7_flush;
-  logic s7_flush_up;
+  logic [1:0][1:0] s7_shift;
+  logic [1:0][1:0] s7_hold;
+  logic [1:0] s7_fill;
+  logic [1:0] s7_fill_up;
+  logic [1:0] s7_pass;
+  logic [1:0] s7_pass_up;
 
   always_ff @(posedge clk) begin
-    s7_top <= normal[104:86];
-    s7_sticky[10] <= s6_sticky | (|normal[85:80]);
+    s7_top <= normal[104:83];
+    s7_sticky[10] <= s6_sticky | (|normal[82:80]);
     for (int g = 0; g < 10; g++) begin
       s7_sticky[g] <= |normal[8*g +: 8];
     end
     s7_sign <= s6_sign;
-    s7_exponent <= exponent[6:0];
-    s7_exponent_up <= exponent[6:0] + 7'd1;
-    s7_saturate <= exponent >= 10'sd128;
-    s7_saturate_up <= exponent >= 10'sd127;
-    s7_flush <= exponent <= 10'sd0;
-    s7_flush_up <= exponent <= -10'sd1;
+    s7_exponent <= saturate_now ? 7'h7f : flush_now ? 7'd0 : exponent[6:0];
+    s7_exponent_up <= saturate_up ? 7'h7f : flush_up ? 7'd0 : 7'(exponent[6:0] + 7'd1);
   end
 
-  // s8: round to nearest even, saturate, flush
+  // each copy of the low shift amount and of the limit flags drives one half
+  // of the s8 bits, which keeps the rounding carry off wide nets
+  for (genvar c = 0; c < 2; c++) begin : limit_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s7_shift[c] <= count_low[1:0];
+      s7_hold[c] <= ~count_low[1:0];
+      s7_fill[c] <= saturate_now;
+      s7_fill_up[c] <= saturate_up;
+      s7_pass[c] <= ~saturate_now & ~flush_now;
+      s7_pass_up[c] <= ~saturate_up & ~flush_up;
+    end
+  end
 
+  // s8: normalization by 2 and 1, round to nearest even, saturate, flush
+
+  logic [21:0] top;
   logic [15:0] fraction_in;
   logic round_up;
   logic fraction_carry;
   logic [15:0] fraction;
   logic bump;
   logic result_zero;
-  logic saturate;
-  logic flush;
-  logic [6:0] exponent_field;
+  logic [1:0] fraction_fill;
+  logic [1:0] fraction_pass;
   logic [23:0] result;
 
-  assign fraction_in = s7_top[16:1];
-  assign round_up = s7_top[0] & ((|s7_sticky) | fraction_in[0]);
+  tsi_lane_shift #(
+    .WIDTH(22),
+    .LEVELS(2),
+    .FIRST(0),
+    .GROUP(11),
+    .COPIES(2),
+    .LEFT(1'b1)
+  ) last_shift (
+    .value(s7_top),
+    .amount(s7_shift),
+    .hold(s7_hold),
+    .result(top)
+  );
+
+  // bits 2 to 0 of the shifted top are below the round bit
+  assign fraction_in = top[19:4];
+  assign round_up = top[3] & ((|s7_sticky) | (|top[2:0]) | fraction_in[0]);
   assign {fraction_carry, fraction} = {1'b0, fraction_in} + {16'd0, round_up};
-  assign bump = s7_top[18] | fraction_carry;
-  assign result_zero = ~(s7_top[18] | s7_top[17]);
-  assign saturate = bump ? s7_saturate_up : s7_saturate;
-  assign flush = bump ? s7_flush_up : s7_flush;
-  assign exponent_field = bump ? s7_exponent_up : s7_exponent;
+  assign bump = top[21] | fraction_carry;
+  assign result_zero = ~(top[21] | top[20]);
+
+  for (genvar c = 0; c < 2; c++) begin : limit
+    assign fraction_fill[c] = bump ? s7_fill_up[c] : s7_fill[c];
+    assign fraction_pass[c] = bump ? s7_pass_up[c] : s7_pass[c];
+  end
 
   always_comb begin
-    if (result_zero)
-      result = 24'd0;
-    else if (saturate)
-      result = {s7_sign, 7'h7f, 16'hffff};
-    else if (flush)
-      result = {s7_sign, 23'd0};
-    else
-      result = {s7_sign, exponent_field, fraction};
+    result[23] = ~result_zero & s7_sign;
+    result[22:16] = {7{~result_zero}} & (bump ? s7_exponent_up : s7_exponent);
+    for (int i = 0; i < 16; i++) begin
+      result[i] = ~result_zero & (fraction_fill[i / 8] | (fraction_pass[i / 8] & fraction[i]));
+    end
   end
 
   logic [23:0] s8_result;
