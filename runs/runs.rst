@@ -59,3 +59,13 @@ count apply from global and detailed routing on.
      - not routed
      - 17,268 (57%)
      - :doc:`r04_fanout_and_balance`
+   * - r05
+     - the RTL of 364bdd0, from a copy of the working tree
+     - placement
+     - +1.4
+     - 0
+     - 0.0 in the two-corner session
+     - not routed
+     - not routed
+     - 17,274 (57%)
+     - :doc:`r05_lane_recut`

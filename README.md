@@ -32,8 +32,8 @@ RTL of the commits given in [runs/runs.rst](runs/runs.rst).
 | port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | in the SDC; `sdc` and `constrained` pass in the early sign-off run | early run on r03's stitched database |
 | throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) | bench run `workload` |
 | latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0 | every bench run |
-| stage balance | each stage within 80 ps of the worst, lane and barycentric unit | barycentric 50.2 ps (pass); lane 164.4 ps (**miss**) | r04, `scripts/check_balance.tcl` |
-| register fan-out | at most 32 sinks in the lane and barycentric unit | largest 24 in the lane, 22 in the barycentric unit (pass) | r04, `scripts/check_fanout.tcl` |
+| stage balance | each stage within 80 ps of the worst, lane and barycentric unit | barycentric 41.9 ps (pass); lane 101.0 ps (**miss**) | r05, `scripts/check_balance.tcl` |
+| register fan-out | at most 32 sinks in the lane and barycentric unit | largest 24 in the lane (pass) | r05, `scripts/check_fanout.tcl`; barycentric unit 22 in r04 |
 | modes | functional and scan shift at 100 MHz | `func.sdc` and `shift.sdc` pass the early sign-off run | early run |
 | full scan | every flop in a chain | 24 chains, 10,970 scan flops, shift simulation 24 passed | r02, `scripts/scan_shift.sh` |
 | clock gating | | 12 integrated clock gates | r03 synthesis |
