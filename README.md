@@ -25,7 +25,7 @@ RTL of the commits given in [runs/runs.rst](runs/runs.rst).
 
 | target | requirement | result | source |
 |---|---|---|---|
-| core clock | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | placed WNS +1.1 ps, TNS 0, ideal clocks | r03 |
+| core clock | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | placed WNS +1.4 ps, TNS 0, ideal clocks | r05 |
 | hold | met at FF, 10 ps uncertainty | 0 violations with `func.sdc`, ideal clocks | r03 |
 | ring clock | 4 ns, asynchronous | slack +1,845 ps | r03 |
 | core insertion delay | at most 350 ps | not built yet | |
@@ -33,7 +33,7 @@ RTL of the commits given in [runs/runs.rst](runs/runs.rst).
 | throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) | bench run `workload` |
 | latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0 | every bench run |
 | stage balance | each stage within 80 ps of the worst, lane and barycentric unit | barycentric 41.9 ps (pass); lane 101.0 ps (**miss**) | r05, `scripts/check_balance.tcl` |
-| register fan-out | at most 32 sinks in the lane and barycentric unit | largest 24 in the lane (pass) | r05, `scripts/check_fanout.tcl`; barycentric unit 22 in r04 |
+| register fan-out | at most 32 sinks in the lane and barycentric unit | largest 24 in the lane and 22 in the barycentric unit (pass) | r05, `scripts/check_fanout.tcl` |
 | modes | functional and scan shift at 100 MHz | `func.sdc` and `shift.sdc` pass the early sign-off run | early run |
 | full scan | every flop in a chain | 24 chains, 10,970 scan flops, shift simulation 24 passed | r02, `scripts/scan_shift.sh` |
 | clock gating | | 12 integrated clock gates | r03 synthesis |
@@ -41,7 +41,7 @@ RTL of the commits given in [runs/runs.rst](runs/runs.rst).
 | pin sides and layers | triangle north, descriptor and varying south, ring west; signals M1 to M7, power M8 and M9 | pass | r03, `scripts/check_floorplan.tcl` |
 | static IR drop | under 3% per rail | not measured | |
 | Vt mix | SLVT at most 35% of cells | 23.2% | r03, `scripts/check_vt.tcl` |
-| size | about 50,000 cells (locked limit 100,000) | 89,040 synthesized cells | r03 synthesis |
+| size | about 50,000 cells (locked limit 100,000) | 85,959 synthesized cells | r05 synthesis |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
