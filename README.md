@@ -37,7 +37,7 @@ RTL of the commits given in [runs/runs.rst](runs/runs.rst).
 | modes | functional and scan shift at 100 MHz | `func.sdc` and `shift.sdc` pass the early sign-off run | early run |
 | full scan | every flop in a chain | 24 chains, 10,970 scan flops, shift simulation 24 passed | r02, `scripts/scan_shift.sh` |
 | clock gating | | 12 integrated clock gates | r03 synthesis |
-| outline | about 1.5:1 at 54% starting utilization | 220.32 x 146.88 um, 54.0% | r03 |
+| outline | about 1.5:1 at 54% starting utilization | die 216.864 x 146.880 um, 54.0% | r05 |
 | pin sides and layers | triangle north, descriptor and varying south, ring west; signals M1 to M7, power M8 and M9 | pass | r03, `scripts/check_floorplan.tcl` |
 | static IR drop | under 3% per rail | not measured | |
 | Vt mix | SLVT at most 35% of cells | 23.2% | r03, `scripts/check_vt.tcl` |
