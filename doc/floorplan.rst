@@ -375,6 +375,24 @@ of its inputs changes.
    * - repair, detailed placement, timing repair
      - ``flow/place.tcl``
      - ``3_3_place.odb``
+   * - clock trees, timing repair with propagated clocks
+     - ``flow/cts.tcl``
+     - ``4_1_cts.odb``
+   * - global route, timing repair on routed parasitics
+     - ``flow/global_route.tcl``
+     - ``5_1_global_route.odb``
+   * - detailed route
+     - ``flow/route.tcl``
+     - ``5_2_route.odb``
+   * - filler, timing on extracted parasitics
+     - ``flow/final.tcl``
+     - ``6_final.odb``, ``6_final.def``, ``6_final.spef``
+   * - layout
+     - KLayout (``def2stream.py``)
+     - ``6_final.gds``
+   * - hand-off views
+     - ``flow/views.tcl``
+     - ``build/flow/views/``
 
 Synthesis maps for the slow corner with LVT first and RVT and SLVT allowed,
 without the stock adder map, and keeps the hierarchy, so that every cell
@@ -410,7 +428,89 @@ repaired at the slow corner and hold at the fast one.
    * - ``scripts/check_balance.tcl``
      - at SS, each stage of ``tsi_lane`` and ``tsi_bary`` within 80 ps of the
        worst stage of its unit
+   * - ``scripts/check_clock.tcl``
+     - at SS, the clock arrival at every sink of ``clk`` (registers and
+       macro clock pins) at most 350 ps, with the skew reported against the
+       40 ps target
 
 ``make flow-ci`` runs synthesis through the stitched global placement and the
 first three checks, and ``make check-placed`` the last four with the
-floorplan check on the placed database.
+floorplan check on the placed database. ``make check-clock`` runs the clock
+check on the tree, and ``make check-routed`` runs it and the placed checks on
+the final database. ``make views`` builds the layout and the hand-off views,
+and ``make signoff`` builds everything, runs the sign-off command and then the
+scan shift simulation, the four-state reset check and the routed checks.
+
+Clock tree build
+----------------
+
+``flow/cts.tcl`` builds both trees with OpenROAD's tree builder. The clock
+wires are estimated with the M5 resistance (``set_wire_rc -clock -layer M5``).
+Trunk and branch buffers are BUFx12 and leaf buffers BUFx8, all LVT, with
+clusters of at most 20 sinks within 40 um. The builder places the root of the
+H-tree at the centre of the sinks, which is the die centre. A BUFx12 is placed
+at the ``clk`` pin and drives the trunk to the root, because the port is
+timed with a BUFx2 driver and would otherwise carry the trunk wire itself.
+
+The eight fakeram clock pins are disconnected before the tree is built. After
+it, each macro gets a BUFx8 of its own 3 um in front of its clock pin, driven
+from the net that feeds the nearest leaf buffer of the ungated register tree,
+so that the macro is clocked at the level of the registers around it. Every
+clock gate gets a tree of its own below it, and the builder pads the shallower
+branches with delay buffers to the latency of the deepest one.
+
+After the tree, ``::clock_tree_built`` is set, ``constraints/flow.sdc`` is read
+again, setup is repaired at SS and hold at FF with 10 ps of margin, and the
+cells are legalized. The nets above the leaf level then get the rule
+``clock_trunk`` at twice the width and twice the spacing of M4 to M7 (0.048 um
+on M4 and M5, 0.064 um on M6 and M7). The rule is set after repair so that
+the resizer never works on a net that carries it.
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing keeps
+40% of M2, 30% of M3 and 20% of M4 to M7 free for the detailed router, which
+needs the lower layers for pin access. Global routing stops on any overflow,
+so detailed routing starts only from a clean global route. Timing is repaired
+once on the global route's parasitics. Incremental global routing around that
+repair stopped with GRT-0229, so the route stage clears the guides and routes
+the repaired design globally again before detailed routing. The kit's technology LEF has no antenna rules, so no diodes
+are inserted and ``check_antennas`` is run only as a record.
+
+Detailed routing runs on 8 threads. Fillers (FILLER and FILLERxp5, LVT) are
+then placed in every gap of every row, the taps stay where they are and
+supplies are connected again. The database and the DEF are written before
+the parasitics are extracted with the platform's OpenRCX rules, because
+extraction drops the router's patches. The layout is streamed by KLayout with the platform's layer map, with
+the standard cells as instances of the kit's GDS. The fakeram macros have no
+layout and stay empty cells.
+
+Hand-off views
+--------------
+
+``make views`` writes the views under ``build/flow/views/`` from the final
+database, one corner a session, so that the fast model never takes the slow
+corner's clock to output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - abstract
+     - ``lonavala_tsi.lef``
+   * - timing models at SS and FF
+     - ``lonavala_tsi_slow.lib``, ``lonavala_tsi_fast.lib``
+   * - netlist
+     - ``lonavala_tsi.v``
+   * - parasitics at SS and FF
+     - ``lonavala_tsi_slow.spef``, ``lonavala_tsi_fast.spef``
+   * - constraints
+     - ``sdc/``, a copy of ``constraints/``
+
+The models are written from a copy of the functional SDC without
+``set_driving_cell``, because the model would otherwise count the clock
+port's driver into every arc and show the parent more hold margin than flat
+timing does. The parasitics are extracted with the platform's OpenRCX rules,
+which have one set of coefficients, so both files hold the same values.

@@ -13,11 +13,17 @@ rtl_files := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 sdc_files := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place flow-ci check-synth check-constraints check-floorplan check-placed clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route final gds views flow-ci check-synth check-constraints \
+        check-floorplan check-placed check-clock check-routed clean-flow FORCE
 
 synth: $(results)/1_synth.v
 floorplan: $(results)/2_3_pdn.odb
 place: $(results)/3_3_place.odb
+cts: $(results)/4_1_cts.odb
+global-route: $(results)/5_1_global_route.odb
+route: $(results)/5_2_route.odb
+final: $(results)/6_final.odb
+gds: $(results)/6_final.gds
 
 # a stage is redone when the content of its inputs changes, whatever their dates
 $(hashes)/%.md5: FORCE
@@ -60,6 +66,51 @@ $(eval $(call stage_rule,pdn,$(results)/2_2_scan_swap.odb,$(results)/2_3_pdn.odb
 $(eval $(call stage_rule,global_place,$(results)/2_3_pdn.odb,$(results)/3_1_global_place.odb,$(sdc_files)))
 $(eval $(call stage_rule,scan_stitch,$(results)/3_1_global_place.odb,$(results)/3_2_scan_stitch.odb))
 $(eval $(call stage_rule,place,$(results)/3_2_scan_stitch.odb,$(results)/3_3_place.odb,$(sdc_files)))
+$(eval $(call stage_rule,cts,$(results)/3_3_place.odb,$(results)/4_1_cts.odb,$(sdc_files)))
+$(eval $(call stage_rule,global_route,$(results)/4_1_cts.odb,$(results)/5_1_global_route.odb,$(sdc_files)))
+$(eval $(call stage_rule,route,$(results)/5_1_global_route.odb,$(results)/5_2_route.odb))
+$(eval $(call stage_rule,final,$(results)/5_2_route.odb,$(results)/6_final.odb,$(sdc_files)))
+$(results)/6_final.def: $(results)/6_final.odb
+
+# layout
+# the layer map's LEF paths are written relative to the DEF's folder, where KLayout looks for them;
+# the fakeram macros have no layout and stay empty cells
+platform_dir := $(FLOW_HOME)/platforms/asap7
+klayout_tech := $(flow_dir)/objects/klayout.lyt
+cell_lefs := $(foreach tag,L R SL,$(platform_dir)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+             $(platform_dir)/lef/fakeram7_256x32.lef $(platform_dir)/lef/fakeram7_64x256.lef
+cell_gds := $(foreach tag,L R SL,$(platform_dir)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+inputs_gds := $(results)/6_final.def
+$(hashes)/gds.md5: $(results)/6_final.def
+$(results)/6_final.gds: $(hashes)/gds.md5
+	@mkdir -p $(dir $(klayout_tech))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(platform_dir)/KLayout/asap7.lyt \
+	  --output $(klayout_tech) --reference-dir $(results) \
+	  --lef-files $(platform_dir)/lef/asap7_tech_1x_201209.lef $(cell_lefs) > $(logs)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=lonavala_tsi -rd in_def=$(results)/6_final.def -rd in_files="$(cell_gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(klayout_tech) -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(logs)/gds.log 2>&1 \
+	  || { tail -40 $(logs)/gds.log; false; }
+
+# hand-off views
+# each corner is written in a session of its own, so that the fast model never takes the slow
+# corner's clock to output
+views_dir := $(flow_dir)/views
+views = VIEW_CORNER=$(1) $(OPENROAD) -threads 4 -no_init -exit flow/views.tcl > $(logs)/views_$(1).log 2>&1 \
+        || { tail -40 $(logs)/views_$(1).log; false; }
+
+inputs_views := $(results)/6_final.odb flow/views.tcl flow/libraries.tcl $(sdc_files)
+$(hashes)/views.md5: $(results)/6_final.odb
+$(views_dir)/lonavala_tsi.lef: $(hashes)/views.md5
+	@mkdir -p $(views_dir)/sdc $(views_dir)/model_sdc
+	cp $(sdc_files) $(views_dir)/sdc/
+	cp $(sdc_files) $(views_dir)/model_sdc/
+	sed -i '/^set_driving_cell/d' $(views_dir)/model_sdc/common.sdc
+	$(call views,slow)
+	$(call views,fast)
+
+views: $(views_dir)/lonavala_tsi.lef $(results)/6_final.gds
 
 # checks
 # shift mode leaves out the endpoint count, because OpenSTA passes no clock through a clock gate
@@ -84,6 +135,15 @@ check-placed: $(placed_odb)
 	$(call check,$<,check_vt)
 	$(call check,$<,check_fanout)
 	$(call check,$<,check_balance)
+
+check-clock: $(results)/4_1_cts.odb
+	$(call check,$<,check_clock)
+
+# the placed checks read the routed database ahead of fill, since the floorplan check counts every
+# instance into the placed utilization
+check-routed: $(results)/6_final.odb $(results)/5_2_route.odb
+	$(call check,$<,check_clock,_routed)
+	$(MAKE) --no-print-directory check-placed placed_odb=$(results)/5_2_route.odb
 
 flow-ci: check-synth check-constraints check-floorplan
 

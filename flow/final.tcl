@@ -1,0 +1,33 @@
+source flow/libraries.tcl
+read_db build/flow/results/5_2_route.odb
+read_timing {slow fast}
+set ::clock_tree_built 1
+read_constraints
+
+# filler
+# every gap in every row is filled so that wells and rails run unbroken, and the taps stay in place
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+report_design_area
+
+# the database and DEF are written ahead of extraction, which drops the router's patches
+write_db build/flow/results/6_final.odb
+write_def build/flow/results/6_final.def
+
+# timing on extracted parasitics
+# the rules have one corner, and the SPEF is read for each corner so that hold at FF is not left on the
+# slow corner's annotation
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/flow/results/6_final.spef
+read_spef -corner slow build/flow/results/6_final.spef
+read_spef -corner fast build/flow/results/6_final.spef
+
+report_checks -path_delay max -scenes slow -format slack_only -digits 1
+report_tns -max -digits 1
+report_checks -path_delay min -scenes fast -format slack_only -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > build/flow/reports/final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > build/flow/reports/final_hold.rpt
+report_clock_skew

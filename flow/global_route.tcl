@@ -1,0 +1,50 @@
+source flow/libraries.tcl
+read_db build/flow/results/4_1_cts.odb
+read_timing {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_flow_dont_use
+
+# layers and capacity
+# M2 and M3 carry most pin access, so they keep more room for the detailed router
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+
+# global route
+# without -allow_congestion the stage stops on any overflow, so detailed routing never starts on it
+global_route -congestion_iterations 100 \
+  -congestion_report_file build/flow/reports/congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes slow -format slack_only -digits 1
+report_tns -max -digits 1
+report_checks -path_delay min -scenes fast -format slack_only -digits 1
+
+# timing repair on routed estimates
+# incremental global routing around the repair stopped with GRT-0229 (an edge usage of 65535), so the
+# repair runs on this routing's parasitics and the route stage routes the repaired design again
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -format slack_only -digits 1
+report_tns -max -digits 1
+report_checks -path_delay min -scenes fast -format slack_only -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > build/flow/reports/global_route_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 \
+  > build/flow/reports/global_route_hold.rpt
+report_design_area
+
+# antennas
+# the kit's technology LEF has no antenna rules, so this check is clean by construction
+check_antennas
+
+global_connect
+write_db build/flow/results/5_1_global_route.odb
