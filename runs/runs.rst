@@ -69,3 +69,13 @@ count apply from global and detailed routing on.
      - not routed
      - 17,274 (57%)
      - :doc:`r05_lane_recut`
+   * - r06
+     - the r03 placement (929519f with lane and bary edits under way)
+     - detailed route, not finished
+     - -26.0 at global route, propagated clocks
+     - see record
+     - +8.7 at global route
+     - 0
+     - 221 router violations at iteration 13, still running
+     - see record
+     - :doc:`r06_first_route`

@@ -16,9 +16,10 @@ blue, RVT green, SLVT red), the record store in the north corners, the
 coefficient banks in the south corners and the M9 supply straps.
 
 **Status.** The design is not signed off. RTL, reference model, testbench,
-constraints and the flow through placement are in place; the clock tree,
-routing, the hand-off views and the first whole sign-off run are the open
-work. Every figure below names the run that gave it; runs r01 to r03 used the
+constraints and the flow through placement are in place. The clock tree and
+routing stages exist and have run once on an older placement (r06), with the
+tree over its insertion cap and detailed routing not converged; the hand-off
+views and the first whole sign-off run are the open work. Every figure below names the run that gave it; runs r01 to r03 used the
 RTL of the commits given in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
@@ -28,7 +29,7 @@ RTL of the commits given in [runs/runs.rst](runs/runs.rst).
 | core clock | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | placed WNS +1.4 ps, TNS 0, ideal clocks | r05 |
 | hold | met at FF, 10 ps uncertainty | 0 violations with `func.sdc`, ideal clocks | r03 |
 | ring clock | 4 ns, asynchronous | slack +1,845 ps | r03 |
-| core insertion delay | at most 350 ps | not built yet | |
+| core insertion delay | at most 350 ps | 320 to 399 ps, skew 79 ps (**miss**) | r06 (first tree, older RTL), `scripts/check_clock.tcl` |
 | port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | in the SDC; `sdc` and `constrained` pass in the early sign-off run | early run on r03's stitched database |
 | throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) | bench run `workload` |
 | latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0 | every bench run |
@@ -58,7 +59,7 @@ Closed at this commit:
 
 Open:
 - lane stage balance (RTL re-cut under way);
-- clock tree, routing, GDS, hand-off views and the first whole sign-off run;
+- the clock tree (insertion delay over 350 ps in r06), detailed routing, GDS, hand-off views and the first whole sign-off run;
 - IR drop, power, coverage, gate-level simulation, equivalence and DRC/LVS, which need the routed layout.
 
 ## Tools
