@@ -76,6 +76,6 @@ count apply from global and detailed routing on.
      - see record
      - +8.7 at global route
      - 0
-     - 221 router violations at iteration 13, still running
+     - 136 router violations at iteration 29, not converged
      - see record
      - :doc:`r06_first_route`
