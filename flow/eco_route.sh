@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # detailed route of the timing ECO, with a retry
-# in run r11 the router stopped with DRT-1231 on pins of untouched nets more than 4 um from any new
-# cell, 45 minutes in, so a stop on a pin without an access point is not retried net by net: the
-# second attempt routes every signal net again from the guides
+# the first attempt routes every signal net again from the guides. Routing only the changed cells' nets
+# stopped with DRT-1231 on a pin of an untouched net in runs r09 and r11 (r11: 48 minutes in, on the
+# third pass), while a route from the guides is the path that has finished on this design in every
+# run. The second attempt, on a DRT-1231 stop only, routes just the changed cells' nets.
 set -uo pipefail
 threads=$1
 log=$2
@@ -15,7 +16,7 @@ if [ "$(cat build/flow/results/5_3_eco_changes.txt)" = 0 ]; then
 fi
 
 for attempt in 1 2; do
-  all=$((attempt == 2))
+  all=$((attempt == 1))
   echo "== attempt $attempt (strip all: $all)" >> "$log"
   if ECO_STRIP_ALL=$all openroad -threads "$threads" -no_init -exit flow/eco_route.tcl > "$log.$attempt" 2>&1; then
     cat "$log.$attempt" >> "$log"
