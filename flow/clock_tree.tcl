@@ -296,3 +296,120 @@ proc split_clock_gates {max_sinks} {
     [$gate findITerm SE] connect $gate_test_net
   }
 }
+
+# the builder balances each clock gate's subtree on its own and pads the gated against the free
+# branches only coarsely: on the tree of run r13 the ten copies of the lane gate reached their
+# registers from 301 to 344 ps at SS (estimated, clock wires on M5), because four copies took one
+# buffer level fewer than the other six, and the sinks of clk spread over 51 ps against the plan's
+# 40 ps. balance_clock_tree lifts the early parts by delay buffers, first a whole gate's branch in
+# front of its clock pin and then single leaf buffers, while a part's earliest register is more than
+# spread ps ahead of the latest register and the buffer cannot make that part the latest. The latest
+# arrival before balancing is the reference, because a reference that moves with each pass lifted the
+# whole tree by 24 ps in four passes. On the placement of r13, with a spread of 30 ps, 3 gate copies
+# and 143 leaf buffers were lifted and the registers went from 298.6-344.3 ps to 309.1-344.3 ps.
+proc insert_clock_delay {iterm name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set parent [$iterm getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation [expr {max(0, $x - [$master getWidth])}] $y
+  $buffer setPlacementStatus PLACED
+}
+
+# the clock gate above a leaf buffer, or "" on the free tree
+proc gate_above {inst} {
+  for {set level 0} {$level < 40} {incr level} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+# earliest and latest late arrival (ps, SS) at the registers of each leaf net of clk, with the leaf's
+# driver and the gate above it
+proc clock_leaves {} {
+  estimate_parasitics -placement
+  set leaves [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set key [$net getName]
+    if {![dict exists $leaves $key]} {
+      set driver [$net getFirstOutput]
+      set driver_inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+      set gate [expr {$driver_inst eq "" ? "" : [gate_above $driver_inst]}]
+      dict set leaves $key [list $arrival $arrival $driver_inst $gate]
+    } else {
+      lassign [dict get $leaves $key] low high driver_inst gate
+      dict set leaves $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] $driver_inst $gate]
+    }
+  }
+  return $leaves
+}
+
+proc balance_clock_tree {spread} {
+  set step 30.0
+  set count 0
+  set latest ""
+  foreach level {gate gate gate leaf leaf} {
+    set leaves [clock_leaves]
+    set now_latest [tcl::mathfunc::max {*}[lmap {key value} $leaves {lindex $value 1}]]
+    if {$latest eq ""} {
+      set latest $now_latest
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap {key value} $leaves {lindex $value 0}]]
+    set target [expr {$latest - $spread}]
+    puts [format "clk registers %.1f to %.1f ps (%s pass), target earliest %.1f ps" $earliest $now_latest $level $target]
+    set parts [dict create]
+    dict for {key value} $leaves {
+      lassign $value low high driver_inst gate
+      set part [expr {$level eq "gate" ? $gate : $driver_inst}]
+      if {$part eq "" || ($level eq "leaf" && [string match ICG* [[$part getMaster] getName]])} {
+        continue
+      }
+      set name [$part getName]
+      if {[dict exists $parts $name]} {
+        lassign [dict get $parts $name] part_low part_high
+        dict set parts $name [list [expr {min($low, $part_low)}] [expr {max($high, $part_high)}] $part]
+      } else {
+        dict set parts $name [list $low $high $part]
+      }
+    }
+    set lifted 0
+    dict for {name value} $parts {
+      lassign $value low high part
+      if {$low < $target && $high + $step <= $latest} {
+        set pin [expr {$level eq "gate" ? [$part findITerm CLK] : [$part findITerm A]}]
+        insert_clock_delay $pin clkbuf_balance_$count
+        incr count
+        incr lifted
+      }
+    }
+    puts "$level pass: $lifted parts lifted by a delay buffer"
+  }
+  set leaves [clock_leaves]
+  puts [format "clk registers %.1f to %.1f ps after balancing, %d delay buffers" \
+    [tcl::mathfunc::min {*}[lmap {key value} $leaves {lindex $value 0}]] \
+    [tcl::mathfunc::max {*}[lmap {key value} $leaves {lindex $value 1}]] $count]
+}

@@ -30,6 +30,7 @@ buffer_clock_port
 # clocks are matched to the registers' propagated arrival
 set ::clock_tree_built 1
 read_scene_constraints
+balance_clock_tree 30.0
 hang_memory_clocks $memory_clock_pins
 detailed_placement
 
