@@ -5,7 +5,9 @@ set handoff build/handoff
 set objects build/flow/objects/handoff
 
 read_db $::env(HANDOFF_ODB)
-read_timing $corner
+
+# one mode and one corner a session, since write_timing_model needs a single scene (STA-0103 in run r14)
+read_timing $corner [expr {$view eq "model" ? "func" : $view}]
 set ::SIGNOFF_ROLE $corner
 set ::clock_tree_built 1
 

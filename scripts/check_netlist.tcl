@@ -5,7 +5,7 @@ set handoff build/handoff
 set tolerance 1.0
 
 read_physical
-read_timing $corner
+read_timing $corner $mode
 read_verilog $handoff/lonavala_tsi.v
 link_design lonavala_tsi
 read_spef $handoff/lonavala_tsi_$corner.spef
