@@ -33,6 +33,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# electrical repair
+# on the extraction of run r14 a net of 105 loads in u_setup_edge had 0.52 ns of slew at SS, where the
+# global route's estimate was within the 0.32 ns limit, and its slow inputs cost 59 ps of setup. One
+# buffer cleared every slew miss and the setup miss with it.
+repair_electrical
+
 # timing repair
 # setup first, on the routed parasitics of all four scenes, then hold. With a hold margin of 6 ps,
 # sign-off still found a scan_in path 3.2 ps short at FF in run r08, so the margin is 10 ps.
