@@ -305,8 +305,8 @@ proc split_clock_gates {max_sinks} {
 # front of its clock pin and then single leaf buffers, while a part's earliest register is more than
 # spread ps ahead of the latest register and the buffer cannot make that part the latest. The latest
 # arrival before balancing is the reference, because a reference that moves with each pass lifted the
-# whole tree by 24 ps in four passes. On the placement of r13, with a spread of 30 ps, 3 gate copies
-# and 143 leaf buffers were lifted and the registers went from 298.6-344.3 ps to 309.1-344.3 ps.
+# whole tree by 24 ps in four passes. On the placement of r14, after the memory clocks were hung, the
+# registers went from 281.9-345.9 ps to 309.4-344.3 ps with 188 delay buffers (estimated, SS).
 proc insert_clock_delay {iterm name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]

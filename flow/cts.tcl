@@ -30,8 +30,12 @@ buffer_clock_port
 # clocks are matched to the registers' propagated arrival
 set ::clock_tree_built 1
 read_scene_constraints
-balance_clock_tree 30.0
 hang_memory_clocks $memory_clock_pins
+detailed_placement
+
+# the memory clock buffers load the trunk two levels above the leaves, which moved the latest
+# registers by 14 ps when the tree was balanced before they were hung (run r14)
+balance_clock_tree 30.0
 detailed_placement
 
 # scan chains by clock leaf (flow/scan_reorder.tcl)
