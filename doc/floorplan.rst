@@ -43,9 +43,9 @@ macros stay on track.
 Placement by unit
 -----------------
 
-.. figure:: ../runs/r13_units.png
+.. figure:: ../runs/r14_units.png
 
-   Placement of run r13 by unit (``scripts/unit_png.py``)
+   Placement of run r14 by unit (``scripts/unit_png.py``)
 
 The placement follows the data flow from north to south. The input buffer
 sits at the triangle pins on the north edge, with the three setup units
@@ -359,6 +359,19 @@ launch and capture their data. Clock gates are ICGx2 cells behind
 than 300 registers is cloned by location before the tree is built, because
 the tree below one gate of 2,800 registers was two levels deeper than the
 others and set the latency of the whole tree.
+
+The builder balances each gate's subtree on its own, so copies of one gate
+can differ by a buffer level. On the placement of r13 the ten copies of the
+lane gate reached their registers from 301 to 344 ps. After the tree is
+built, ``balance_clock_tree`` (``flow/clock_tree.tcl``) puts a BUFx4 in front
+of the clock pin of every gate copy, and then of every leaf buffer, whose
+earliest register is more than 30 ps ahead of the latest register of the
+tree, where the buffer cannot make that part the latest. In run r14 it added
+60 buffers and took the registers from 281.6-331.2 ps to 294.0-331.2 ps
+(estimated). The SRAM clock buffers, hung on the tree after that, load nets
+two levels above the leaves, and at the end of the tree stage the registers
+spread from 294.5 to 345.2 ps (``scripts/check_clock.tcl`` on the tree
+database of r14). Balancing after the SRAM clocks are hung is the next step.
 
 ``ring_clk`` enters on the west edge and has a tree of its own for the ring
 node's registers. It has no insertion cap, because the ring ports have 1.6 ns

@@ -9,8 +9,9 @@ block's boundary: pins, port budgets, clocks, resets, scan, supply, layers and
 power. What happens at the ports cycle by cycle is in :doc:`interface`, and
 the physical plan behind the figures is in :doc:`floorplan`.
 
-Figures marked *run r13* are taken from the closing run once it has finished.
-Until then those cells are empty.
+Figures marked *run r14* come from the closing run r14, and those marked
+*r14n* from the sign-off of its routed database before the ECO. Cells that
+are still empty had not been measured on r14 when this was written.
 
 Views
 -----
@@ -216,7 +217,7 @@ slack that the model shows and the block does not have. The parent must keep
 that much slack on the path, or time the boundary flat with the block's
 netlist and SPEF.
 
-.. list-table:: Model slack minus the block's own slack, run r13
+.. list-table:: Model slack minus the block's own slack, run r14
    :header-rows: 1
 
    * - corner
@@ -271,7 +272,7 @@ the mean arrival at the registers, midway between early and late, from which
 the port budgets count. ``make handoff`` prints them in the logs of the model
 sessions.
 
-.. list-table:: Clock arrival, extracted, run r13
+.. list-table:: Clock arrival, extracted, run r14
    :header-rows: 1
 
    * - clock
@@ -374,11 +375,11 @@ inverting output, so shifted data inverts at every flop.
    * - 0 to 22
      - ``scan_in[22:0]``, ``scan_out[22:0]``
      - ``clk``
-     - *run r13*
+     - 489 or 490, 11,266 in all (run r14)
    * - 23
      - ``scan_in[23]``, ``scan_out[23]``
      - ``ring_clk``
-     - *run r13*
+     - 308 (run r14)
 
 Shift runs at 100 MHz (10 ns) on both clocks with ``scan_en`` held at 1
 (``constraints/shift.sdc``), and clock gates take ``scan_en`` as their test
@@ -417,18 +418,18 @@ The parent must connect each rail at these points or more densely.
 The drop inside the block adds to the parent's drop up to these points, and
 the 3% limit per rail is shared between the two levels.
 
-.. list-table:: Static drop inside the block, run r13
+.. list-table:: Static drop inside the block, run r14n
    :header-rows: 1
 
    * - rail
      - drop
      - share of the 3% limit
    * - ``VDD``
-     -
-     -
+     - 1.22% (8.57 mV)
+     - 41%
    * - ``VSS``
-     -
-     -
+     - 1.29% (9.06 mV)
+     - 43%
 
 Layers and keep-outs
 --------------------
@@ -447,7 +448,7 @@ in R0 only.
 Power
 -----
 
-.. list-table:: Power in the sustained workload at TT, run r13
+.. list-table:: Power in the sustained workload at TT, run r14n
    :header-rows: 1
 
    * - group

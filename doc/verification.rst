@@ -532,8 +532,21 @@ in the fraction add for w1 (``build/mutant27``). There ``fp_specials`` fails
 14 checks, each a w1 of these triangles one unit in the last place off, so
 14 of the 400 weights meet the pattern. On the RTL every run of
 ``tb/run.sh`` passes with the case, and ``fp_specials`` gives 2,012
-descriptors in 25,723 core cycles. The mutants check has not been run again
-with this case.
+descriptors in 25,723 core cycles.
+
+The draw on commit b78051c, with this case, caught 30 of 30, with mutants 1
+and 13 proved equivalent, and 19 of 20, with mutant 102 proved equivalent
+(``signoff run --only mutants``, 2,173 s at 4 threads). Mutant 27 is caught
+by ``fp_specials``. Mutant 99 is its only survivor. A probe copy of the bench
+with a monitor on the coefficient queues ran every run and a stress run of
+160 triangles of one to five components under the three ready patterns, on
+the RTL and on a copy with the mutant. Neither saw a cycle with ``cw_valid``
+high and ``cw_ready`` low, the closest write to a bank came two cycles after
+the last, and no write found its queue full. With ``cw_ready`` forced low for
+three cycles in every 40, which no port traffic can cause, the mutant copy
+failed ``ready_random``, ``coef_reuse`` and ``workload`` and the RTL passed,
+so the comparison would catch the mutant if setup could stall. The force is
+not part of the bench, because the mutants check runs a flat netlist.
 
 Not covered
 -----------

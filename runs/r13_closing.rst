@@ -57,8 +57,7 @@ stopped after a few minutes: 8,882 endpoints were under it, so hold stays with
 the ECO on the routed extraction.
 
 Detailed routing started at 16:09 UTC with 24,105 violations after its first
-pass, as r11 had (24,444), and 2,702 after the second. It was in its third
-pass when this record was written.
-
-The ECO, fill, hand-off views and the whole sign-off run had not been reached
-when this record was written.
+pass, as r11 had (24,444), and 2,702 after the second. It was stopped in its
+third pass by the end of the working session, so r13 has no routed database,
+no ECO, no fill and no sign-off result. The closing run is r14
+(:doc:`r14_closing`), run as one ``make signoff`` from a clean clone.

@@ -143,14 +143,24 @@ apply from global and detailed routing on.
      - :doc:`r12_lane_cut`
    * - r13
      - 80094e7 (RTL of 7fafe22 and 694fd57), later flow commits as the record says
-     - detailed route under way
+     - stopped in detailed route at the end of its session
      - +0.2 at SS at global route (flow, four scenes)
      - 0
      - +7.4 at FF at global route (flow)
      - 0
-     - not finished
+     - not routed
      - 17,617 (58%) at the tree
      - :doc:`r13_closing`
+   * - r14
+     - b78051c, with the tree stage of 7dbf27f (one make signoff from a clean clone)
+     - fill, hand-off views and sign-off
+     - -58.7 at SS before the ECO (sign-off, r14n); +12.2 after the ECO in the flow's estimate
+     - -2.0 ns over 52 endpoints before the ECO
+     - -7.3 at FF before the ECO (sign-off, r14n)
+     - 0
+     - 0 router violations, routed and after the ECO; deck clean on 66 windows (r14n)
+     - 17,660 (58%) at the tree
+     - :doc:`r14_closing`
 
 ``signoff.csv`` holds the figures of the whole run r09, as written by
 ``signoff run --record``.

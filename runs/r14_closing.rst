@@ -1,0 +1,137 @@
+r14: the closing run
+====================
+
+Run r14 is one ``make signoff THREADS=8`` in a fresh clone with an empty
+build folder, started at 18:25 UTC on commit b78051c. Commit 7dbf27f, which
+adds the balancing of the clock tree (``flow/clock_tree.tcl`` and
+``flow/cts.tcl``), was pulled into the clone at 19:30, while placement was
+running and before the tree stage had started, so every stage ran on the
+files of 7dbf27f. No stage was run by hand. The lock check is not applicable
+in the clone, since the lock is compared only from the main working copy.
+
+A second sign-off of the same routed database without the timing ECO
+(``make signoff eco=0 handoff_target=``, run r14n) was started in another
+clone at 21:43, so that every check but the ECO's timing could be read while
+the ECO was routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r13
+     - r14
+   * - synthesized cells, registers
+     - 85,415, 11,574
+     - 85,688 (with the 8 macros), 11,574
+   * - starting utilization
+     - 53.91%
+     - 54.08%
+   * - scan chains
+     - 24, the longest 490
+     - 24, the longest 490
+   * - hold buffers at placement
+     - 379
+     - 381
+   * - hold buffers at the tree
+     - 3,175
+     - 3,312
+   * - clock balancing
+     - none
+     - 60 delay buffers; registers 281.6-331.2 ps before, 294.0-331.2 ps
+       after (SS, estimated)
+   * - clk registers at the end of the tree stage
+     - 300.9-351.8 ps
+     - 294.5-345.2 ps (``scripts/check_clock.tcl``, estimated)
+   * - area after the tree
+     - 17,617 um2 (58%)
+     - 17,660 um2 (58%)
+   * - global route
+     - no overflow
+     - no overflow; hold buffers 292
+   * - setup at the route stage (flow, func SS)
+     - +0.2 ps after repair
+     - -18.4 ps before repair (43 endpoints), +0.7 ps after (33 cells
+       resized, 21 pin swaps); hold func FF +3.6 ps
+   * - detailed route
+     - stopped in its third pass
+     - 0 violations after 24,266 and 2,729 in the first two passes,
+       68.5 minutes at 8 threads; 470,929 um, 886,375 vias; 0 antenna
+       violations
+
+Timing on the extraction of the routed database
+------------------------------------------------
+
+``flow/eco.tcl`` reads the SPEF of the routed database for the four scenes.
+
+.. code-block:: text
+
+   func_slow  setup -58.7 (tns -1999.9)  hold 11.2 (tns 0.0)
+   func_fast  setup 237.9 (tns 0.0)  hold -1.0 (tns -1.0)
+   shift_slow  setup 5740.5 (tns 0.0)  hold 25.9 (tns 0.0)
+   shift_fast  setup 5815.4 (tns 0.0)  hold 2.9 (tns 0.0)
+
+The setup misses are 52 endpoints on the scissor registers of
+``u_setup_edge`` (``scissor_y_max[8]`` the worst), the same group that the
+route stage repaired from -18.4 ps on its global route. The routed wires of
+that group came out slower than the global route had estimated them. The ECO
+resized 9 cells and swapped pins on 8, which took the worst setup slack to
++12.2 ps on the old wires, and inserted 175 hold buffers for a 10 ps margin.
+It changed 182 cells and stripped 364 nets.
+
+The ECO's router took the first attempt of ``flow/eco_route.sh``, which
+routes every signal net again from the guides (87,964 nets), and finished
+with 0 violations in 74.8 minutes at 8 threads (24,298 violations after the
+first pass). No DRT-1231 stop occurred.
+
+Sign-off before the ECO (r14n)
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on r14n
+   * - size, structure, placement, design, macros, grid, routing, corners,
+       parasitics, constrained, sdc, clocks, exceptions, crossings, equiv,
+       lvs, gatesim, bench, coverage, power
+     - pass
+   * - ir
+     - VDD 1.22% (8.57 mV), VSS 1.29% (9.06 mV); the check fails only
+       because its pending row was still listed
+   * - drc
+     - clean on 66 of 330 windows; the check fails only because its pending
+       row was still listed
+   * - slack
+     - setup func SS -58.7 ps on 52 endpoints; hold func FF -7.3 ps and TT
+       -2.8 ps on ``scan_in[8]`` to ``u_issue/entry[0][15]`` SI, the same in
+       shift mode
+   * - electrical
+     - 57 pins over the 0.32 ns slew limit, up to 0.52 ns at SS and 0.58 ns
+       at FF, all loads of ``u_setup_edge/net3337``
+   * - rtl
+     - 565 of 11,500 registers differ, through 242 RTL and 52 netlist
+       registers without a partner
+
+The slew misses and the setup miss have one cause. ``u_setup_edge/net3337``
+is driven by a BUFx12f that placement added (``place3338``) and has 105
+loads. In the flow's own analysis of the extraction the buffer's output slew
+is 27 ps and the slew at its loads 519 ps, so the AND gates behind it take
+263 ps:
+
+.. code-block:: text
+
+   105   90.6   27.0   37.4  893.3 v u_setup_edge/place3338/Y (BUFx12f_ASAP7_75t_SL)
+     1    0.6   34.1  262.6 1156.0 v u_setup_edge/_16616_/Y (AND2x4_ASAP7_75t_SL)
+
+The global route's estimate had this net within the limit at every stage,
+and the ECO ran no electrical repair, so the repair was added to the ECO
+(a09a7fb). On r14's extraction it inserted one buffer, after which the flow
+found no slew or capacitance miss and no setup miss (func SS +12.2 ps before
+the hold repair, 174 hold buffers). That ECO has not been routed or signed
+off.
+
+The hand-off views stopped ``make signoff`` after fill: ``write_timing_model``
+needs a single scene, and ``flow/views.tcl`` had loaded both modes (STA-0103).
+With each view session loading one mode and one corner (08f2544), the sign-off
+script and ``make handoff`` were run on r14's final database as two
+commands.
