@@ -363,15 +363,17 @@ others and set the latency of the whole tree.
 The builder balances each gate's subtree on its own, so copies of one gate
 can differ by a buffer level. On the placement of r13 the ten copies of the
 lane gate reached their registers from 301 to 344 ps. After the tree is
-built, ``balance_clock_tree`` (``flow/clock_tree.tcl``) puts a BUFx4 in front
-of the clock pin of every gate copy, and then of every leaf buffer, whose
-earliest register is more than 30 ps ahead of the latest register of the
-tree, where the buffer cannot make that part the latest. In run r14 it added
-60 buffers and took the registers from 281.6-331.2 ps to 294.0-331.2 ps
-(estimated). The SRAM clock buffers, hung on the tree after that, load nets
-two levels above the leaves, and at the end of the tree stage the registers
-spread from 294.5 to 345.2 ps (``scripts/check_clock.tcl`` on the tree
-database of r14). Balancing after the SRAM clocks are hung is the next step.
+built and the SRAM clocks are hung, ``balance_clock_tree``
+(``flow/clock_tree.tcl``) puts a BUFx4 in front of the clock pin of every gate
+copy, and then of every leaf buffer, whose earliest register is more than
+30 ps ahead of the latest register of the tree, where the buffer cannot make
+that part the latest. Run r14 balanced before the SRAM clocks were hung: 60
+buffers took the registers from 281.6-331.2 ps to 294.0-331.2 ps, but the
+SRAM clock buffers then loaded nets two levels above the leaves, and at the
+end of the tree stage the registers spread from 294.5 to 345.2 ps
+(``scripts/check_clock.tcl`` on the tree database of r14, estimated). In the
+present order, on the same placement, 188 buffers took them from
+281.9-345.9 ps to 309.4-344.3 ps. That order has not yet been routed.
 
 ``ring_clk`` enters on the west edge and has a tree of its own for the ring
 node's registers. It has no insertion cap, because the ring ports have 1.6 ns
