@@ -68,8 +68,10 @@ Findings of the first review
        setup +17.5 ps at SS, hold -3.2 ps at FF on one scan input path
        (r08); on the frozen RTL (r09, without the ECO) setup
        -4.4 ps at SS on 18 endpoints of the ``tri_valid`` input path, hold met. ``sdc`` and ``exceptions`` pass.
-       The beat is registered at the port since 694fd57; the whole run on
-       that RTL (r13) is not finished at this commit.
+       The beat is registered at the port since 694fd57, and the
+       ``tri_valid`` path passes in r14n (the routed r14 before its ECO),
+       where setup is -58.7 ps at SS on 52 scissor registers behind one net
+       with 0.52 ns of slew and hold -7.3 ps at FF on a ``scan_in[8]`` path.
    * - DR-6
      - The kit's 256x32 model ORs each write into the old word, and the
        64x256 macro has only an empty stub.
