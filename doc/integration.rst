@@ -283,22 +283,22 @@ sessions.
      - mean for the port budgets
    * - ``clk``
      - SS
-     -
-     -
-     -
-     -
+     - 264.4 ps
+     - 313.1 ps
+     - 48.7 ps
+     - 270.9 ps
    * - ``clk``
      - FF
-     -
-     -
-     -
-     -
+     - 170.7 ps
+     - 212.2 ps
+     - 41.4 ps
+     - 176.2 ps
    * - ``ring_clk``
      - SS
-     -
-     -
-     -
-     -
+     - 88.5 ps
+     - 103.4 ps
+     - 14.9 ps
+     - 89.1 ps
    * - ``ring_clk``
      - FF
      -

@@ -36,8 +36,8 @@ the run that gave it; [runs/runs.rst](runs/runs.rst) gives each run's commit.
 | core clock, setup | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | -58.7 ps on 52 endpoints of the scissor registers of `u_setup_edge` before the ECO (r14n, **miss**), behind a 105-load net with 0.52 ns of slew; the `tri_valid` path of r09 passes; +12.2 ps after r14's ECO in the flow's estimate | sign-off `slack`; flow |
 | hold | met at FF, 10 ps uncertainty | -7.3 ps at FF on `scan_in[8]` to `u_issue/entry[0][15]` SI before the ECO (r14n, **miss**); the ECO of r14 repaired it with a 10 ps margin in the flow's estimate | sign-off `slack`; flow |
 | ring clock | 4 ns, asynchronous | met in both modes (r14n) | sign-off `slack` |
-| core insertion delay | at most 350 ps at SS, every sink | 345.2 ps at the end of the tree stage (r14, estimated); 199.6 to 244.2 ps extracted (r09) | `scripts/check_clock.tcl` |
-| clock skew | 40 ps (the plan's target) | 50.7 ps at the end of r14's tree stage (estimated, **miss**); balancing after the memory clocks gave 34.9 ps on r14's placement (48f9334, not yet routed) | `scripts/check_clock.tcl` |
+| core insertion delay | at most 350 ps at SS, every sink | 264.4 to 313.1 ps at SS and 170.7 to 212.2 ps at FF, extracted (r14 after its ECO, from the model sessions of `make handoff`) | `flow/views.tcl`, `scripts/check_clock.tcl` |
+| clock skew | 40 ps (the plan's target) | 48.7 ps at SS, 41.4 ps at FF, extracted (r14 after its ECO, **miss**); balancing after the memory clocks gave 34.9 ps on r14's placement at the tree (48f9334, estimated, not yet routed) | `flow/views.tcl`, `scripts/check_clock.tcl` |
 | port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | met (`constrained`, `sdc`, `clocks` pass, r14n) | sign-off |
 | throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) | bench run `workload` (tb/run.sh on 4a837e4) |
 | latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0 | every bench run (tb/run.sh on 4a837e4) |
