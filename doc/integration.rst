@@ -226,36 +226,36 @@ netlist and SPEF.
      - with derates
    * - SS
      - input to register, setup
-     -
-     -
+     - 0.0 ps
+     - +21.3 ps
    * - SS
      - input to register, hold
-     -
-     -
+     - 0.0 ps
+     - +18.2 ps
    * - SS
      - register to output, late
-     -
-     -
+     - -25.9 ps
+     - -27.2 ps
    * - SS
      - register to output, early
-     -
-     -
+     - +39.5 ps (not judged)
+     - +37.5 ps
    * - FF
      - input to register, setup
-     -
-     -
+     - 0.0 ps
+     - +12.1 ps
    * - FF
      - input to register, hold
-     -
-     -
+     - 0.0 ps
+     - +11.1 ps
    * - FF
      - register to output, late
-     -
-     -
+     - -11.9 ps
+     - -12.5 ps
    * - FF
      - register to output, early
-     -
-     -
+     - +21.5 ps (not judged)
+     - +20.4 ps
 
 Clocks
 ------
