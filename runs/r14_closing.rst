@@ -135,3 +135,57 @@ needs a single scene, and ``flow/views.tcl`` had loaded both modes (STA-0103).
 With each view session loading one mode and one corner (08f2544), the sign-off
 script and ``make handoff`` were run on r14's final database as two
 commands.
+
+After the ECO
+-------------
+
+The sessions of ``flow/views.tcl`` time the final database with the SDC of
+each mode and corner, written out for the hand-off, on the final extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, SS
+     - -4.7 ps
+     - +15.3 ps
+   * - func, FF
+     - +267.0 ps
+     - +1.4 ps
+   * - shift, SS
+     - +5,687.9 ps
+     - +27.7 ps
+   * - shift, FF
+     - +5,810.0 ps
+     - -4.9 ps
+
+The ECO had estimated +12.2 ps of setup and 10 ps of hold on the wires of the
+routed database, and its router then routed every net again, which moved
+these paths by up to 17 ps. The setup miss has not been traced yet; the slew
+of ``u_setup_edge/net3337`` was still there, since the ECO had no electrical
+repair.
+
+The LEF check then failed on the abstract: the grid of 27d68a2 puts straps
+over 62% of the block on M8, and the check allowed M8 obstructions over at
+most half of it. The check now fails only on an M8 box larger than a tenth
+of the block, which a copy of the abstract with an M8 blanket fails
+(64f1fc9). The remaining view checks were then run with the commands of
+``flow/handoff.mk``, since a ``make handoff`` in the clone would have rebuilt
+the tree stage from later commits:
+
+.. code-block:: text
+
+   PASS: build/handoff/lonavala_tsi.lef reads beside the technology LEF and instantiates in a test top
+   PASS: build/handoff/lonavala_tsi_slow.lib agrees with the block's own input paths within 2.0 ps and is not optimistic on its late output path
+   PASS: build/handoff/lonavala_tsi_fast.lib agrees with the block's own input paths within 2.0 ps and is not optimistic on its late output path
+   PASS: the netlist, SPEF and SDC of func at slow reproduce the block's worst slacks within 1.0 ps
+   PASS: the netlist, SPEF and SDC of func at fast reproduce the block's worst slacks within 1.0 ps
+   PASS: the netlist, SPEF and SDC of shift at slow reproduce the block's worst slacks within 1.0 ps
+   PASS: the netlist, SPEF and SDC of shift at fast reproduce the block's worst slacks within 1.0 ps
+   PASS: build/handoff/lonavala_tsi.gds holds lonavala_tsi with every cell's layout but the fakeram macros'
+
+A ``make handoff`` started after that pull had begun the tree stage again
+before it was stopped, and overwrote the tree stage's log of r14. The figures
+of the tree stage in this record were read from that log before.

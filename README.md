@@ -73,16 +73,17 @@ Closed at this commit:
 - the RTL; its changes after the freeze each name the report that asked for them;
 - the flow from synthesis to GDS with the sign-off modes in every stage, the hand-off views with a check of each (`make handoff`), and `make signoff` with every own check and a summary;
 - the timing ECO as a scripted stage on the routed database: in r14 its router routed every net again from the guides with 0 violations in 75 minutes;
-- IR drop (VDD 1.22%, VSS 1.29%), DRC, LVS, routing, crossings, equivalence, gate-level simulation, the bench, coverage and power in the sign-off of r14's routed database (r14n); mutants 30 of 30 and 19 of 20 on b78051c.
+- IR drop (VDD 1.22%, VSS 1.29%), DRC, LVS, routing, crossings, equivalence, gate-level simulation, the bench, coverage and power in the sign-off of r14's routed database (r14n); mutants 30 of 30 and 19 of 20 on b78051c;
+- the hand-off views of r14's final database (GDS, LEF, SS and FF models, netlist, SPEF, SDC per mode and corner), each with its check passed; the models agree with the block's input paths within 0.0 ps without derates and are 11.9 to 25.9 ps pessimistic on the late outputs.
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
-- the sign-off of r14's final database after its ECO was still running at this commit;
+- the sign-off of r14's final database after its ECO was still running at this commit; the flow's analysis of that database gives setup -4.7 ps at SS in functional mode and hold -4.9 ps at FF in shift mode, after the ECO's full reroute moved paths by up to 17 ps;
 - setup (-58.7 ps) and slew (57 pins up to 0.52 ns) on one 105-load net of `u_setup_edge`, and hold (-7.3 ps at FF) on a `scan_in[8]` path, before the ECO (r14n); the ECO now repairs design rules on the routed extraction (a09a7fb), which is not yet through routing and sign-off;
 - the `rtl` check: 565 of 11,500 registers differ through 242 RTL and 52 netlist registers without a partner (r14n), not yet read;
 - the clock skew against the plan's 40 ps (50.7 ps at r14's tree, estimated), with balancing after the memory clocks (48f9334) not yet routed;
 - the lane's stage spread (95.9 ps, r09), which three attempts at moving logic between stages did not close;
 - 420 cells that drive nothing, on unread bits of kept register copies;
-- `make signoff` as one command: r14 stopped at the hand-off views (STA-0103, fixed in 08f2544), and its sign-off and views then ran as two commands;
+- `make signoff` as one command: r14 stopped at the hand-off views (STA-0103, fixed in 08f2544, then the LEF check on the M8 straps, fixed in 64f1fc9), and its sign-off and view checks then ran as separate commands;
 - CI at 67 minutes against the 20-minute aim;
 - release 1.0 and the committed views in `views/`, which wait for a run that signs off;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
