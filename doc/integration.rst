@@ -454,17 +454,17 @@ Power
    * - group
      - power
    * - clock network
-     -
+     - 9.22 mW
    * - registers
-     -
+     - 14.81 mW
    * - logic
-     -
+     - 10.33 mW
    * - memory macros (estimate)
-     -
-   * - leakage
-     -
+     - 46.81 mW
+   * - leakage (included above)
+     - 1.32 mW
    * - total
-     -
+     - 81.17 mW
 
 Run r08, on the RTL before it was frozen, measured 78.5 mW in total, of which
 46.8 mW were in the memory macros.

@@ -39,8 +39,8 @@ the run that gave it; [runs/runs.rst](runs/runs.rst) gives each run's commit.
 | core insertion delay | at most 350 ps at SS, every sink | 264.4 to 313.1 ps at SS and 170.7 to 212.2 ps at FF, extracted (r14 after its ECO, from the model sessions of `make handoff`) | `flow/views.tcl`, `scripts/check_clock.tcl` |
 | clock skew | 40 ps (the plan's target) | 48.7 ps at SS, 41.4 ps at FF, extracted (r14 after its ECO, **miss**); balancing after the memory clocks gave 34.9 ps on r14's placement at the tree (48f9334, estimated, not yet routed) | `flow/views.tcl`, `scripts/check_clock.tcl` |
 | port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | met (`constrained`, `sdc`, `clocks` pass, r14n) | sign-off |
-| throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) | bench run `workload` (tb/run.sh on 4a837e4) |
-| latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0 | every bench run (tb/run.sh on 4a837e4) |
+| throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) in the bench run `workload` (r14n) | sign-off `bench` |
+| latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0, in every bench run (r14n) | sign-off `bench`, `goals` |
 | stage balance | each stage within 80 ps of the worst, lane and barycentric unit, routed at SS | lane 95.9 ps (**miss**, r09), 91.0 ps placed (r11); barycentric unit 17.7 ps (r09) | `scripts/check_balance.tcl` |
 | register fan-out | at most 32 in the lane and barycentric unit | 27 in the lane, 32 in the barycentric unit (r09) | `scripts/check_fanout.tcl` |
 | modes | functional and scan shift at 100 MHz | both timed by sign-off at SS, TT and FF (r14n), and by the flow at SS and FF in every stage | sign-off, flow |
@@ -53,9 +53,9 @@ the run that gave it; [runs/runs.rst](runs/runs.rst) gives each run's commit.
 | LVS | clean | pass (r14n) | sign-off `lvs` |
 | Vt mix | SLVT at most 35% of cells | 21.8% (r09) | `scripts/check_vt.tcl` |
 | size | about 50,000 cells (locked limit 100,000) | 85,688 synthesized cells with the 8 macros, 11,574 registers (r14) | synthesis report, sign-off `size` |
-| coverage | 90% of lines and branches | 99.61% of lines, 98.11% of branches (694fd57 with the enable cases) | sign-off `coverage` |
+| coverage | 90% of lines and branches | 99.61% of lines, 98.11% of branches (r14n) | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 on b78051c; the survivor, 99, acts only while attribute setup stalls, which no port traffic causes (doc/verification.rst) | sign-off `mutants` |
-| power | | 78.5 mW at TT in the workload (46.8 mW in the macros, conservative by about 25 mW, see doc/floorplan.rst) | r09 sign-off `power` |
+| power | | 81.2 mW at TT in the workload, 46.8 mW of it in the macros (estimate, conservative by about 25 mW, see doc/floorplan.rst), 9.2 mW in the clock network (r14n) | sign-off `power` |
 | hold buffers | | 381 at placement, 3,312 at the tree, 292 at global route and 175 in the ECO (r14) | flow logs |
 | CI | about 20 minutes | 67 minutes (4,011 s, 5 passed) on a fresh clone of 7dbf27f at 3 + 4 threads beside r14's routing; the function lane (3,997 s) is the longer, most of it the Verilator builds of the bench | `.ci/run` |
 
