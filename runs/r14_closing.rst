@@ -112,6 +112,11 @@ Sign-off before the ECO (r14n)
      - 565 of 11,500 registers differ, through 242 RTL and 52 netlist
        registers without a partner
 
+Of the own checks that ``make signoff`` runs after the sign-off command, only
+the scan shift simulation ran on r14n (24 chains of 24 passed, 140 s): the
+restart of r14's sign-off script with ``--record`` stopped r14n's script too,
+since both had the same command line.
+
 The slew misses and the setup miss have one cause. ``u_setup_edge/net3337``
 is driven by a BUFx12f that placement added (``place3338``) and has 105
 loads. In the flow's own analysis of the extraction the buffer's output slew
