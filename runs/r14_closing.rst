@@ -168,9 +168,10 @@ each mode and corner, written out for the hand-off, on the final extraction:
 
 The ECO had estimated +12.2 ps of setup and 10 ps of hold on the wires of the
 routed database, and its router then routed every net again, which moved
-these paths by up to 17 ps. The setup miss has not been traced yet; the slew
-of ``u_setup_edge/net3337`` was still there, since the ECO had no electrical
-repair.
+these paths by up to 17 ps. The setup miss is the same path as before the
+ECO, now to ``scissor_x_max[7]``, with 243.5 ps in the AND gate behind
+``u_setup_edge/net3337``, whose slew the ECO left as it was because it had no
+electrical repair. The shift-mode hold miss has not been traced yet.
 
 The LEF check then failed on the abstract: the grid of 27d68a2 puts straps
 over 62% of the block on M8, and the check allowed M8 obstructions over at
