@@ -171,7 +171,10 @@ routed database, and its router then routed every net again, which moved
 these paths by up to 17 ps. The setup miss is the same path as before the
 ECO, now to ``scissor_x_max[7]``, with 243.5 ps in the AND gate behind
 ``u_setup_edge/net3337``, whose slew the ECO left as it was because it had no
-electrical repair. The shift-mode hold miss has not been traced yet.
+electrical repair. The shift-mode hold miss is a scan input again, ``scan_in[9]`` to the first
+flop of its chain, ``u_issue/entry[0][2]`` (-4.9 ps at FF, with ``scan_in[7]``
+and ``scan_in[8]`` at +1.6 and +3.3 ps), where the ECO's hold buffers had
+been sized for 10 ps on the wires before the reroute.
 
 The LEF check then failed on the abstract: the grid of 27d68a2 puts straps
 over 62% of the block on M8, and the check allowed M8 obstructions over at
