@@ -198,3 +198,23 @@ the tree stage from later commits:
 A ``make handoff`` started after that pull had begun the tree stage again
 before it was stopped, and overwrote the tree stage's log of r14. The figures
 of the tree stage in this record were read from that log before.
+
+Sign-off after the ECO
+----------------------
+
+``signoff run --record`` on the final database of r14, started by hand with
+the command line of ``scripts/signoff_all.sh``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 57 pins over; worst u_setup_edge/_22457_/B 0.4729 ns (at most 0.32)
+         fail slew/func/FF: 68 pins over; worst u_setup_edge/_22457_/B 0.5262 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed
+         fail hold/func/FF: -0.004695 ns (at least 0), scan_in[9] to u_issue/entry[0][2]$_DFFE_PP_/SI
+         fail hold/shift/FF: -0.004695 ns (at least 0), scan_in[9] to u_issue/entry[0][2]$_DFFE_PP_/SI
+         fail setup/func/SS: -0.004669 ns (at least 0), u_setup_attr/coef_drained[2]$_SDFFE_PP0P_/QN
+              to u_setup_edge/scissor_x_max[7]$_DFFE_PP_/D; 7 of 23861 endpoints miss
+
+Size, structure, crossings, design, equiv, LVS, bench, grid, placement,
+coverage, macros, parasitics, corners and power pass.

@@ -154,9 +154,9 @@ apply from global and detailed routing on.
    * - r14
      - b78051c, with the tree stage of 7dbf27f (one make signoff from a clean clone)
      - fill, hand-off views and sign-off
-     - -58.7 at SS before the ECO (sign-off, r14n); +12.2 after the ECO in the flow's estimate
-     - -2.0 ns over 52 endpoints before the ECO
-     - -7.3 at FF before the ECO (sign-off, r14n)
+     - -4.7 at SS after the ECO (sign-off); -58.7 before it (r14n)
+     - -0.025 ns over 7 endpoints after the ECO; -2.0 ns over 52 before it
+     - -4.7 at FF after the ECO (sign-off); -7.3 before it (r14n)
      - 0
      - 0 router violations, routed and after the ECO; deck clean on 66 windows (r14n)
      - 17,660 (58%) at the tree

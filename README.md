@@ -19,23 +19,26 @@ straps.
 **Status.** The design is not signed off. Run r14 took the RTL and flow of
 b78051c, with the tree stage of 7dbf27f, from a clean clone through one
 `make signoff` to fill: detailed routing and the ECO's routing both ended
-with 0 violations. Its sign-off before the ECO (r14n) passed every check but
-`slack`, `electrical` and `rtl` (IR drop and DRC pass and only their stale
-pending rows failed). The slack and slew misses come from one 105-load net
-that the global route had estimated within the slew limit; the ECO now
-repairs design rules on the routed extraction (a09a7fb), and the tree is
-balanced after the memory clocks are hung (48f9334), both tried on r14's
-databases but not yet run through routing and sign-off. The open items are
-listed below and in [signoff/pending](signoff/pending). Every figure names
-the run that gave it; [runs/runs.rst](runs/runs.rst) gives each run's commit.
+with 0 violations, and every hand-off view was built and passed its check.
+Its sign-off after the ECO misses on `slack` (setup -4.7 ps at SS on 7
+endpoints, hold -4.7 ps at FF on one scan input) and `electrical` (57 to 68
+pins over the slew limit), both from one 105-load net and one scan input
+path, and on `rtl`, whose unpartnered registers have not been read yet. IR
+drop and DRC pass on the routed database. The ECO now repairs design rules on
+the routed extraction (a09a7fb), which cleared the slew and setup misses on
+r14's extraction with one buffer, and the tree is balanced after the memory
+clocks are hung (48f9334); neither has been routed and signed off yet. The
+open items are listed below and in [signoff/pending](signoff/pending). Every
+figure names the run that gave it; [runs/runs.rst](runs/runs.rst) gives each
+run's commit.
 
 ## Targets and results
 
 | target | requirement | result | source |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | -58.7 ps on 52 endpoints of the scissor registers of `u_setup_edge` before the ECO (r14n, **miss**), behind a 105-load net with 0.52 ns of slew; the `tri_valid` path of r09 passes; +12.2 ps after r14's ECO in the flow's estimate | sign-off `slack`; flow |
-| hold | met at FF, 10 ps uncertainty | -7.3 ps at FF on `scan_in[8]` to `u_issue/entry[0][15]` SI before the ECO (r14n, **miss**); the ECO of r14 repaired it with a 10 ps margin in the flow's estimate | sign-off `slack`; flow |
-| ring clock | 4 ns, asynchronous | met in both modes (r14n) | sign-off `slack` |
+| core clock, setup | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | -4.7 ps on 7 endpoints of the scissor registers of `u_setup_edge` (r14 after its ECO, **miss**; -58.7 ps on 52 before it, r14n), behind a 105-load net with 0.47 ns of slew at its loads; the `tri_valid` path of r09 passes | sign-off `slack` |
+| hold | met at FF, 10 ps uncertainty | -4.7 ps at FF on `scan_in[9]` to the first flop of its chain, in both modes (r14 after its ECO, **miss**; -7.3 ps on `scan_in[8]` before it, r14n); met at SS and TT | sign-off `slack` |
+| ring clock | 4 ns, asynchronous | met in both modes (r14) | sign-off `slack` |
 | core insertion delay | at most 350 ps at SS, every sink | 264.4 to 313.1 ps at SS and 170.7 to 212.2 ps at FF, extracted (r14 after its ECO, from the model sessions of `make handoff`) | `flow/views.tcl`, `scripts/check_clock.tcl` |
 | clock skew | 40 ps (the plan's target) | 48.7 ps at SS, 41.4 ps at FF, extracted (r14 after its ECO, **miss**); balancing after the memory clocks gave 34.9 ps on r14's placement at the tree (48f9334, estimated, not yet routed) | `flow/views.tcl`, `scripts/check_clock.tcl` |
 | port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | met (`constrained`, `sdc`, `clocks` pass, r14n) | sign-off |
@@ -77,8 +80,7 @@ Closed at this commit:
 - the hand-off views of r14's final database (GDS, LEF, SS and FF models, netlist, SPEF, SDC per mode and corner), each with its check passed; the models agree with the block's input paths within 0.0 ps without derates and are 11.9 to 25.9 ps pessimistic on the late outputs.
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
-- the sign-off of r14's final database after its ECO was still running at this commit; the flow's analysis of that database gives setup -4.7 ps at SS in functional mode and hold -4.9 ps at FF in shift mode, after the ECO's full reroute moved paths by up to 17 ps;
-- setup (-58.7 ps) and slew (57 pins up to 0.52 ns) on one 105-load net of `u_setup_edge`, and hold (-7.3 ps at FF) on a `scan_in[8]` path, before the ECO (r14n); the ECO now repairs design rules on the routed extraction (a09a7fb), which is not yet through routing and sign-off;
+- setup (-4.7 ps at SS) and slew (57 to 68 pins up to 0.53 ns) on one 105-load net of `u_setup_edge`, and hold (-4.7 ps at FF) on the `scan_in[9]` path, after r14's ECO, whose full reroute moved paths by up to 17 ps from its estimate; the ECO now repairs design rules on the routed extraction (a09a7fb), which is not yet through routing and sign-off;
 - the `rtl` check: 565 of 11,500 registers differ through 242 RTL and 52 netlist registers without a partner (r14n), not yet read;
 - the clock skew against the plan's 40 ps (50.7 ps at r14's tree, estimated), with balancing after the memory clocks (48f9334) not yet routed;
 - the lane's stage spread (95.9 ps, r09), which three attempts at moving logic between stages did not close;
