@@ -202,8 +202,9 @@ of the tree stage in this record were read from that log before.
 Sign-off after the ECO
 ----------------------
 
-``signoff run --record`` on the final database of r14, started by hand with
-the command line of ``scripts/signoff_all.sh``:
+``scripts/signoff_all.sh`` with ``SIGNOFF_ARGS=--record``, started by hand on
+the final database of r14, so that its figures replace those of r09 in
+``runs/signoff.csv``:
 
 .. code-block:: text
 
