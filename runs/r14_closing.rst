@@ -218,4 +218,34 @@ the final database of r14, so that its figures replace those of r09 in
               to u_setup_edge/scissor_x_max[7]$_DFFE_PP_/D; 7 of 23861 endpoints miss
 
 Size, structure, crossings, design, equiv, LVS, bench, grid, placement,
-coverage, macros, parasitics, corners and power pass.
+coverage, macros, parasitics, corners, power, gatesim, routing, exceptions,
+constrained, clocks, sdc, mutants and goals pass. ``ir``, ``drc`` and ``rtl``
+pass their own items and fail only on their pending rows, which were still
+listed: the verdict is SIGNOFF FAIL with 22 passed, failed rtl, ir, drc and
+slack, open electrical. The ``rtl`` check passed here, while on r14n it found
+565 of 11,500 registers differing through unpartnered registers; what makes
+the two runs differ has not been read. ``--record`` wrote 17 figures to
+``runs/signoff.csv`` (cell area 12,363 um2, power 81.2 mW, wire 470,920 um).
+
+The own checks of the same script:
+
+.. code-block:: text
+
+   scan_shift    PASS   24 passed, 0 failed chains
+   xcheck        PASS   267 samples, 0 unknown
+   clock         PASS   insertion delay 265.1 ps, skew 66.2 ps (target 40 ps)
+   utilization   PASS   starting utilization 54.08%, placed utilization 58.53%
+   vt            PASS   cells 87880: LVT 17992, RVT 50123, SLVT 19765 (22.5%)
+   balance       FAIL   lane spread 83.3 ps, bary spread 80.8 ps
+   fanout        FAIL   lane: 33, bary: 32
+   hold_buffers  PASS   4160 of 492787 instances
+   throughput    PASS   250 fragments per 1000 cycles, 275.0 M fragments/s at 1.1 GHz
+   latency       PASS   11 to 11 cycles over the bench runs (at most 14, identical for every quad)
+
+The clock check's earliest sinks are the clock pins of two SRAMs of
+coefficient bank 1 (199.0 ps) and its latest are ``u_bary`` registers
+(265.1 ps). The model session of ``make handoff`` reads 264.4 to 313.1 ps
+over the same sinks with the SDC's derates; the two figures have not been
+reconciled. In the lane, s3 has 331.3 ps of slack and s1 248.0 ps; in the
+barycentric unit, s4 has 206.1 ps and s3 125.2 ps. ``s3_sign_x`` of each lane
+drives 33 sinks.

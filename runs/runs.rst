@@ -162,5 +162,5 @@ apply from global and detailed routing on.
      - 17,660 (58%) at the tree
      - :doc:`r14_closing`
 
-``signoff.csv`` holds the figures of the whole run r09, as written by
+``signoff.csv`` holds the figures of the whole run r14 after its ECO, as written by
 ``signoff run --record``.

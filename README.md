@@ -20,11 +20,13 @@ straps.
 b78051c, with the tree stage of 7dbf27f, from a clean clone through one
 `make signoff` to fill: detailed routing and the ECO's routing both ended
 with 0 violations, and every hand-off view was built and passed its check.
-Its sign-off after the ECO misses on `slack` (setup -4.7 ps at SS on 7
-endpoints, hold -4.7 ps at FF on one scan input) and `electrical` (57 to 68
-pins over the slew limit), both from one 105-load net and one scan input
-path, and on `rtl`, whose unpartnered registers have not been read yet. IR
-drop and DRC pass on the routed database. The ECO now repairs design rules on
+Its sign-off after the ECO ends SIGNOFF FAIL: `slack` misses setup by 4.7 ps
+at SS on 7 endpoints and hold by 4.7 ps at FF on one scan input, and
+`electrical` has 57 to 68 pins over the slew limit, both from one 105-load
+net and one scan input path; `ir`, `drc` and `rtl` pass and failed only on
+their pending rows, which this commit removes. Of the own checks, the lane
+and barycentric stage spreads (83.3 and 80.8 ps), one lane register's fan-out
+(33) and the clock skew (66.2 ps) miss. The ECO now repairs design rules on
 the routed extraction (a09a7fb), which cleared the slew and setup misses on
 r14's extraction with one buffer, and the tree is balanced after the memory
 clocks are hung (48f9334); neither has been routed and signed off yet. The
@@ -39,27 +41,27 @@ run's commit.
 | core clock, setup | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | -4.7 ps on 7 endpoints of the scissor registers of `u_setup_edge` (r14 after its ECO, **miss**; -58.7 ps on 52 before it, r14n), behind a 105-load net with 0.47 ns of slew at its loads; the `tri_valid` path of r09 passes | sign-off `slack` |
 | hold | met at FF, 10 ps uncertainty | -4.7 ps at FF on `scan_in[9]` to the first flop of its chain, in both modes (r14 after its ECO, **miss**; -7.3 ps on `scan_in[8]` before it, r14n); met at SS and TT | sign-off `slack` |
 | ring clock | 4 ns, asynchronous | met in both modes (r14) | sign-off `slack` |
-| core insertion delay | at most 350 ps at SS, every sink | 264.4 to 313.1 ps at SS and 170.7 to 212.2 ps at FF, extracted (r14 after its ECO, from the model sessions of `make handoff`) | `flow/views.tcl`, `scripts/check_clock.tcl` |
-| clock skew | 40 ps (the plan's target) | 48.7 ps at SS, 41.4 ps at FF, extracted (r14 after its ECO, **miss**); balancing after the memory clocks gave 34.9 ps on r14's placement at the tree (48f9334, estimated, not yet routed) | `flow/views.tcl`, `scripts/check_clock.tcl` |
+| core insertion delay | at most 350 ps at SS, every sink | 265.1 ps at SS, extracted (r14 after its ECO, `scripts/check_clock.tcl`); the model session of `make handoff` reads 313.1 ps with the SDC's derates, not yet reconciled | `scripts/check_clock.tcl`, `flow/views.tcl` |
+| clock skew | 40 ps (the plan's target) | 66.2 ps at SS, extracted, from two SRAM clock pins at 199.0 ps to `u_bary` registers at 265.1 ps (r14 after its ECO, **miss**; 48.7 ps in the model session); balancing after the memory clocks gave 34.9 ps over the registers on r14's placement (48f9334, estimated, not yet routed) | `scripts/check_clock.tcl` |
 | port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | met (`constrained`, `sdc`, `clocks` pass, r14n) | sign-off |
 | throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) in the bench run `workload` (r14n) | sign-off `bench` |
 | latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0, in every bench run (r14n) | sign-off `bench`, `goals` |
-| stage balance | each stage within 80 ps of the worst, lane and barycentric unit, routed at SS | lane 95.9 ps (**miss**, r09), 91.0 ps placed (r11); barycentric unit 17.7 ps (r09) | `scripts/check_balance.tcl` |
-| register fan-out | at most 32 in the lane and barycentric unit | 27 in the lane, 32 in the barycentric unit (r09) | `scripts/check_fanout.tcl` |
+| stage balance | each stage within 80 ps of the worst, lane and barycentric unit, routed at SS | lane 83.3 ps (**miss**), barycentric unit 80.8 ps (**miss**), r14 after its ECO; lane 95.9 ps in r09 | `scripts/check_balance.tcl` |
+| register fan-out | at most 32 in the lane and barycentric unit | 33 in the lane (`s3_sign_x`, **miss**), 32 in the barycentric unit (r14 after its ECO) | `scripts/check_fanout.tcl` |
 | modes | functional and scan shift at 100 MHz | both timed by sign-off at SS, TT and FF (r14n), and by the flow at SS and FF in every stage | sign-off, flow |
-| full scan | every flop in a chain | 24 chains, 11,574 scan flops, the longest 490 (r14); shift simulation on the final netlist 24 passed (r08) | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
-| reset | no control output unknown after reset | 267 samples, 0 unknown (694fd57) | `scripts/xcheck.sh` |
-| outline | about 1.5:1 at 54% starting utilization | die fixed at 216.432 x 146.880 um (31,790 um2, aspect 1.473); starting utilization 54.08% (r14) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
+| full scan | every flop in a chain | 24 chains, 11,574 of 11,574 scan flops, the longest 490; shift simulation on the final netlist 24 of 24 passed (r14) | `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
+| reset | no control output unknown after reset | 267 samples, 0 unknown (r14's sign-off script) | `scripts/xcheck.sh` |
+| outline | about 1.5:1 at 54% starting utilization | die fixed at 216.432 x 146.880 um (31,790 um2, aspect 1.474); starting utilization 54.08%, placed 58.53% (r14) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
 | layers | signals M1 to M7, power on M8 and M9 | signals on M1 to M7 (`routing` passes, r14n); the grid also has straps on M5 to M7 below the M8 and M9 mesh | sign-off `routing`, `scripts/check_floorplan.tcl` |
-| static IR drop | under 3% per rail | VDD 1.22% (8.57 mV), VSS 1.29% (9.06 mV) on the routed database (r14n) | sign-off `ir` |
-| DRC | no class of error beyond a stock block's | clean on 66 of the 330 windows (r14n) | sign-off `drc` |
-| LVS | clean | pass (r14n) | sign-off `lvs` |
-| Vt mix | SLVT at most 35% of cells | 21.8% (r09) | `scripts/check_vt.tcl` |
+| static IR drop | under 3% per rail | VDD 1.22% (8.57 mV), VSS 1.29% (9.06 mV) on the routed database (r14n); passes again on r14 after its ECO | sign-off `ir` |
+| DRC | no class of error beyond a stock block's | clean on 66 of the 330 windows (r14n and r14 after its ECO) | sign-off `drc` |
+| LVS | clean | pass (r14) | sign-off `lvs` |
+| Vt mix | SLVT at most 35% of cells | 22.5% of 87,880 cells (r14 after its ECO) | `scripts/check_vt.tcl` |
 | size | about 50,000 cells (locked limit 100,000) | 85,688 synthesized cells with the 8 macros, 11,574 registers (r14) | synthesis report, sign-off `size` |
 | coverage | 90% of lines and branches | 99.61% of lines, 98.11% of branches (r14n) | sign-off `coverage` |
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 on b78051c; the survivor, 99, acts only while attribute setup stalls, which no port traffic causes (doc/verification.rst) | sign-off `mutants` |
 | power | | 81.2 mW at TT in the workload, 46.8 mW of it in the macros (estimate, conservative by about 25 mW, see doc/floorplan.rst), 9.2 mW in the clock network (r14n) | sign-off `power` |
-| hold buffers | | 381 at placement, 3,312 at the tree, 292 at global route and 175 in the ECO (r14) | flow logs |
+| hold buffers | | 381 at placement, 3,312 at the tree, 292 at global route and 175 in the ECO; 4,160 BUFx2 in the final database (r14) | flow logs, `scripts/hold_buffers.tcl` |
 | CI | about 20 minutes | 67 minutes (4,011 s, 5 passed) on a fresh clone of 7dbf27f at 3 + 4 threads beside r14's routing; the function lane (3,997 s) is the longer, most of it the Verilator builds of the bench | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
@@ -76,14 +78,14 @@ Closed at this commit:
 - the RTL; its changes after the freeze each name the report that asked for them;
 - the flow from synthesis to GDS with the sign-off modes in every stage, the hand-off views with a check of each (`make handoff`), and `make signoff` with every own check and a summary;
 - the timing ECO as a scripted stage on the routed database: in r14 its router routed every net again from the guides with 0 violations in 75 minutes;
-- IR drop (VDD 1.22%, VSS 1.29%), DRC, LVS, routing, crossings, equivalence, gate-level simulation, the bench, coverage and power in the sign-off of r14's routed database (r14n); mutants 30 of 30 and 19 of 20 on b78051c;
+- IR drop (VDD 1.22%, VSS 1.29%), DRC, LVS, rtl, routing, crossings, equivalence, gate-level simulation, the bench, coverage, mutants (30 of 30, 19 of 20) and power in the sign-off of r14; the scan shift through all 24 chains, the four-state reset check, insertion delay, utilization, Vt mix, throughput and latency in its own checks;
 - the hand-off views of r14's final database (GDS, LEF, SS and FF models, netlist, SPEF, SDC per mode and corner), each with its check passed; the models agree with the block's input paths within 0.0 ps without derates and are 11.9 to 25.9 ps pessimistic on the late outputs.
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
 - setup (-4.7 ps at SS) and slew (57 to 68 pins up to 0.53 ns) on one 105-load net of `u_setup_edge`, and hold (-4.7 ps at FF) on the `scan_in[9]` path, after r14's ECO, whose full reroute moved paths by up to 17 ps from its estimate; the ECO now repairs design rules on the routed extraction (a09a7fb), which is not yet through routing and sign-off;
-- the `rtl` check: 565 of 11,500 registers differ through 242 RTL and 52 netlist registers without a partner (r14n), not yet read;
-- the clock skew against the plan's 40 ps (50.7 ps at r14's tree, estimated), with balancing after the memory clocks (48f9334) not yet routed;
-- the lane's stage spread (95.9 ps, r09), which three attempts at moving logic between stages did not close;
+- the `rtl` check passed on r14 after its ECO, while on r14n it found 565 of 11,500 registers differing through 242 RTL and 52 netlist registers without a partner; the difference between the two runs has not been read;
+- the clock skew against the plan's 40 ps (66.2 ps extracted, r14), with balancing after the memory clocks (48f9334) not yet routed;
+- the lane's stage spread (83.3 ps, r14), which three attempts at moving logic between stages did not close, the barycentric unit's (80.8 ps, r14) and a lane register's fan-out of 33;
 - 420 cells that drive nothing, on unread bits of kept register copies;
 - `make signoff` as one command: r14 stopped at the hand-off views (STA-0103, fixed in 08f2544, then the LEF check on the M8 straps, fixed in 64f1fc9), and its sign-off and view checks then ran as separate commands;
 - CI at 67 minutes against the 20-minute aim;
