@@ -71,7 +71,9 @@ Findings of the first review
        The beat is registered at the port since 694fd57, and the
        ``tri_valid`` path passes in r14n (the routed r14 before its ECO),
        where setup is -58.7 ps at SS on 52 scissor registers behind one net
-       with 0.52 ns of slew and hold -7.3 ps at FF on a ``scan_in[8]`` path.
+       with 0.52 ns of slew and hold -7.3 ps at FF on a ``scan_in[8]`` path;
+       after r14's ECO, setup -4.7 ps on 7 of those registers and hold
+       -4.7 ps at FF on ``scan_in[9]``.
    * - DR-6
      - The kit's 256x32 model ORs each write into the old word, and the
        64x256 macro has only an empty stub.
