@@ -58,6 +58,6 @@ the ECO on the routed extraction.
 
 Detailed routing started at 16:09 UTC with 24,105 violations after its first
 pass, as r11 had (24,444), and 2,702 after the second. It was stopped in its
-third pass by the end of the working session, so r13 has no routed database,
+third pass, when every run on the machine was stopped, so r13 has no routed database,
 no ECO, no fill and no sign-off result. The closing run is r14
 (:doc:`r14_closing`), run as one ``make signoff`` from a clean clone.

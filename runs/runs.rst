@@ -143,7 +143,7 @@ apply from global and detailed routing on.
      - :doc:`r12_lane_cut`
    * - r13
      - 80094e7 (RTL of 7fafe22 and 694fd57), later flow commits as the record says
-     - stopped in detailed route at the end of its session
+     - stopped in detailed route with every run on the machine
      - +0.2 at SS at global route (flow, four scenes)
      - 0
      - +7.4 at FF at global route (flow)
