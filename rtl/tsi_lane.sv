@@ -499,7 +499,7 @@ module tsi_lane #(
   logic [5:0][6:0] s3_z_hold;
   logic s3_pair_gap_zero;
   logic s3_pair_gap_one;
-  logic s3_sign_x;
+  logic [3:0] s3_sign_x;
   logic [10:3] s3_y_flip;
   logic [26:0] s3_z_flip;
   logic [3:0] s3_sign_u;
@@ -517,17 +517,18 @@ module tsi_lane #(
     s3_z_sticky <= |(z_term & s2_z_mask);
     s3_pair_gap_zero <= s2_pair_gap_zero;
     s3_pair_gap_one <= s2_pair_gap_one[0];
-    s3_sign_x <= s2_sign_x;
     s3_scale_x <= s2_scale_x;
     s3_scale_z <= s2_scale_z;
   end
 
-  // one copy of the pair signs and zero flag for each quarter of the
-  // window, so that the compare result is formed four times and each copy
-  // drives a quarter of the rows
+  // one copy of the pair signs, the x sign and the zero flag for each
+  // quarter of the window, so that the compare result is formed four times
+  // and each copy drives a quarter of the rows; with one x sign register,
+  // synthesis gave it 33 sinks in run r14, over the fan-out target of 32
   for (genvar c = 0; c < 4; c++) begin : pair_copy
     (* keep *)
     always_ff @(posedge clk) begin
+      s3_sign_x[c] <= s2_sign_x;
       s3_sign_u[c] <= s2_sign_u;
       s3_sign_v[c] <= s2_sign_v;
       s3_u_zero[c] <= s2_u_zero;
@@ -687,7 +688,7 @@ module tsi_lane #(
   end
 
   for (genvar c = 0; c < 11; c++) begin : far_slice
-    assign far_minus[c] = s3_far[c] & ~pair_zero[c / 3] & (pair_sign[c / 3] ^ s3_sign_x);
+    assign far_minus[c] = s3_far[c] & ~pair_zero[c / 3] & (pair_sign[c / 3] ^ s3_sign_x[c / 3]);
   end
 
   // a negated y is two's complement on its own bits, so its +1 lands at
@@ -738,7 +739,7 @@ module tsi_lane #(
     s4_sum <= x_row ^ y_row ^ z_row;
     s4_carry <= {row_majority, z_carry};
     s4_sticky <= ~pair_zero[3] & (~s3_near[10] | s3_z_sticky);
-    s4_sign_x <= s3_sign_x;
+    s4_sign_x <= s3_sign_x[0];
     s4_anchor <= pass[10] ? s3_scale_z : s3_scale_x;
   end
 
