@@ -133,7 +133,6 @@ proc hang_memory_clocks {pins} {
   set leaves [free_leaf_buffers]
   puts "leaf buffers of the ungated register tree: [llength $leaves]"
   set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set offset [ord::microns_to_dbu 3.0]
   set fed {}
   set index 0
@@ -163,33 +162,65 @@ proc hang_memory_clocks {pins} {
     incr index
   }
 
+  delay_memory_clocks [lmap entry $fed {lindex $entry 1}]
+}
+
+# the BUFx12 of each memory clock pin
+proc memory_clock_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clkbuf_memory_[0-9]+$} [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# delay buffers (BUFx4) go in front of each memory clock BUFx12, one at a time and up to four a pin,
+# while its pin is more than half a buffer ahead of the registers' median arrival. Balancing lifts the
+# early registers after the pins are hung, which left the memory pins the earliest sinks of clk in run
+# r14 (66.2 ps of skew), so the step runs again after balancing.
+proc delay_memory_clocks {buffers} {
+  set block [ord::get_db_block]
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   estimate_parasitics -placement
   set target [median_register_arrival]
   puts [format "median register arrival %.1f ps" $target]
-  set delay_index 0
-  foreach entry $fed {
-    lassign $entry pin buffer parent x y
+  set added 0
+  foreach buffer $buffers {
+    set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] 0]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[$iterm getInst] isBlock]} {
+        set pin $iterm
+      }
+    }
     set name [[$pin getInst] getName]/clk
+    lassign [$buffer getLocation] x y
     for {set step 0} {$step < 4} {incr step} {
+      set parent [[$buffer findITerm A] getNet]
       set arrival [get_property [get_pins $name] arrival_max_rise]
       puts [format "memory clock %s %.1f ps from %s" $name $arrival [$parent getName]]
       if {$arrival > $target - 15.0} {
         break
       }
-      set delay [odb::dbInst_create $block $delay_master clkbuf_memory_delay_$delay_index]
-      set delay_net [odb::dbNet_create $block clknet_memory_delay_$delay_index]
+      set index 0
+      while {[$block findInst clkbuf_memory_delay_$index] ne "NULL"} {
+        incr index
+      }
+      set delay [odb::dbInst_create $block $delay_master clkbuf_memory_delay_$index]
+      set delay_net [odb::dbNet_create $block clknet_memory_delay_$index]
       $delay_net setSigType CLOCK
       [$buffer findITerm A] disconnect
       [$delay findITerm A] connect $parent
       [$delay findITerm Y] connect $delay_net
       [$buffer findITerm A] connect $delay_net
-      $delay setLocation $x [expr {$y + [ord::microns_to_dbu 1.08]}]
+      $delay setLocation $x [expr {$y + [ord::microns_to_dbu 1.08] * ($step + 1)}]
       $delay setPlacementStatus PLACED
-      set parent $delay_net
-      incr delay_index
+      incr added
       estimate_parasitics -placement
     }
   }
+  puts "memory clocks: $added delay buffers"
 }
 
 # a clone takes its test enable from the scan enable leaf of a register in the middle of its own part,

@@ -37,6 +37,8 @@ detailed_placement
 # registers by 14 ps when the tree was balanced before they were hung (run r14)
 balance_clock_tree 30.0
 detailed_placement
+delay_memory_clocks [memory_clock_buffers]
+detailed_placement
 
 # scan chains by clock leaf (flow/scan_reorder.tcl)
 source flow/scan_reorder.tcl
@@ -49,6 +51,8 @@ report_clock_latency -scenes func_slow
 # timing repair
 # setup binds at the slow corner and hold at the fast one, in both sign-off modes. Hold keeps 10 ps
 # of margin for the change from estimated to extracted parasitics.
+source flow/hold_margin.tcl
+widen_scan_input_hold 15
 report_scene_slack
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10

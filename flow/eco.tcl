@@ -41,7 +41,10 @@ repair_electrical
 
 # timing repair
 # setup first, on the routed parasitics of all four scenes, then hold. With a hold margin of 6 ps,
-# sign-off still found a scan_in path 3.2 ps short at FF in run r08, so the margin is 10 ps.
+# sign-off still found a scan_in path 3.2 ps short at FF in run r08, so the margin is 10 ps, and 25 ps
+# on the paths from the scan inputs (flow/hold_margin.tcl).
+source flow/hold_margin.tcl
+widen_scan_input_hold 15
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 

@@ -1,0 +1,67 @@
+# extra hold margin at the first flop of each scan chain, for the flow's own repairs
+# The path from a scan_in port to the SI pin of the first flop of its chain was the worst hold path at
+# FF in runs r08 (-3.2 ps), r14n (-7.3 ps, routed) and r14 (-4.7 ps, after its ECO), each time after a
+# repair with the common 10 ps margin: the port's budget counts from the mean clock arrival, its wire
+# is short, and the ECO's reroute of r14 moved these paths by up to 17 ps from the repair's estimate.
+# The flow's sessions therefore give those capture pins 15 ps more hold uncertainty than the SDC,
+# which makes hold repair leave that much more margin on every path into the first flops. Sign-off
+# reads the SDC unchanged.
+#
+# A clock uncertainty on a pin replaces the clock's own for paths captured there, for setup and hold
+# alike (OpenSTA: with only -hold on the pin, setup at that pin had no uncertainty at all), so the
+# setup value of the SDC is set on the pins again. The values are those of constraints/common.sdc.
+set scan_capture_uncertainty [dict create clk {setup 30 hold 10} ring_clk {setup 100 hold 10}]
+
+# clock pins of the flops that the scan inputs reach through buffers, by clock
+proc scan_capture_pins {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {![regexp {^scan_in\[([0-9]+)\]$} $port -> chain]} continue
+    set clock [expr {$chain == 23 ? "ring_clk" : "clk"}]
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend pending [$output getNet]
+            }
+          }
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          dict lappend found $clock [get_pins [$inst getName]/CLK]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc widen_scan_input_hold {extra} {
+  global scan_capture_uncertainty
+  set first [sta::cmd_scene]
+  sta::set_cmd_scene [sta::find_scene shift_slow]
+  set pins [scan_capture_pins]
+  set count 0
+  dict for {clock list} $pins {
+    incr count [llength $list]
+  }
+  if {$count < 24} {
+    error "widen_scan_input_hold: found $count first flops for 24 scan inputs"
+  }
+  foreach scene [get_scenes] {
+    sta::set_cmd_scene [sta::find_scene $scene]
+    dict for {clock list} $pins {
+      set setup [dict get $scan_capture_uncertainty $clock setup]
+      set hold [expr {[dict get $scan_capture_uncertainty $clock hold] + $extra}]
+      set_clock_uncertainty -setup $setup $list
+      set_clock_uncertainty -hold $hold $list
+    }
+  }
+  sta::set_cmd_scene $first
+  puts "scan inputs: $extra ps more hold margin at $count first flops"
+}
