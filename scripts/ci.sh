@@ -22,10 +22,18 @@ step() {
 }
 
 # function lane
-# a signoff run passes on PARTIAL or OPEN (exit 0) and fails on FAIL or ERROR
+# a signoff run passes on PARTIAL or OPEN (exit 0) and fails on FAIL or ERROR. The bench, the coverage
+# run and the mutants each build the RTL on their own, so they run side by side as three sign-off
+# runs, each with its own folder; the mutants take the larger share of the lane's cores.
+mutant_threads=$(( function_threads > 2 ? function_threads - 2 : 1 ))
 function_lane() {
-  step function signoff run signoff/lonavala_tsi.toml --only lock,design,bench,coverage,mutants \
-    -j "$function_threads" --out build/signoff/ci_function
+  step bench signoff run signoff/lonavala_tsi.toml --only lock,design,bench \
+    -j 1 --out build/signoff/ci_bench &
+  step coverage signoff run signoff/lonavala_tsi.toml --only coverage \
+    -j 1 --out build/signoff/ci_coverage &
+  step mutants signoff run signoff/lonavala_tsi.toml --only mutants \
+    -j "$mutant_threads" --out build/signoff/ci_mutants &
+  wait
   step model tests/model/run.sh
   step xcheck scripts/xcheck.sh
 }
@@ -45,7 +53,7 @@ flow_pid=$!
 wait "$function_pid" "$flow_pid"
 
 # logs and summary
-steps=(function model xcheck flow early)
+steps=(bench coverage mutants model xcheck flow early)
 for name in "${steps[@]}"; do
   echo
   echo "==== $name"
