@@ -373,7 +373,11 @@ SRAM clock buffers then loaded nets two levels above the leaves, and at the
 end of the tree stage the registers spread from 294.5 to 345.2 ps
 (``scripts/check_clock.tcl`` on the tree database of r14, estimated). In the
 present order, on the same placement, 188 buffers took them from
-281.9-345.9 ps to 309.4-344.3 ps. That order has not yet been routed.
+281.9-345.9 ps to 309.4-344.3 ps. Balancing raises the median register
+arrival that the SRAM clocks were matched to, and in r14 the SRAM clock pins
+were the earliest sinks of ``clk``, so the SRAM delay buffers are set again
+after balancing (``delay_memory_clocks``). Run r15 is the first to route this
+order.
 
 ``ring_clk`` enters on the west edge and has a tree of its own for the ring
 node's registers. It has no insertion cap, because the ring ports have 1.6 ns
@@ -682,12 +686,16 @@ it, ``::clock_tree_built`` is set and the constraints of every scene are read ag
 Each macro then gets a BUFx12 of its own 3 um in front of its clock pin, fed
 from the net two levels above the nearest leaf buffer of the ungated register
 tree. BUFx4 delay buffers are added in front of it, one at a time, until the
-pin's arrival is within 15 ps of the median arrival at the registers.
+pin's arrival is within 15 ps of the median arrival at the registers, and
+again after the tree is balanced.
 
 Each clock gate clone takes its SE from the ``scan_en`` leaf in the middle of
 its own part, and the ``scan_en`` nets are repaired again. Setup and hold are
 then repaired in all four scenes, hold with 10 ps of margin, and the cells are
-legalized. The nets above the leaf level get the rule
+legalized. The first flop of each scan chain gets 15 ps more hold uncertainty in
+the flow's own sessions (``flow/hold_margin.tcl``), because the path from its
+``scan_in`` port was the worst hold path at FF after routing in r08, r14n and
+r14, and the reroute of r14's ECO moved it by up to 17 ps. The nets above the leaf level get the rule
 ``clock_trunk``, with twice the spacing of M4 to M7 (0.048 um on M4 and M5,
 0.064 um on M6 and M7) at the layers' own width. Twice the width was tried in
 run r06 and left 135 violations of the kit's rect-only rule on M4 to M6 that
@@ -714,15 +722,17 @@ Timing ECO
 The routed design is extracted in a session of its own
 (``flow/extract.tcl``), because extraction drops the router's patches from the
 database. ``flow/eco.tcl`` then reads the routed database with that SPEF in
-each scene and repairs setup, then hold with 10 ps of margin, inside an
-incremental global route. Only new and resized cells may move in
+each scene and repairs slew and capacitance, then setup, then hold with 10 ps
+of margin (25 ps at the first flop of each chain), inside an incremental
+global route. Only new and resized cells may move in
 legalization, and new cells keep one site free on each side. Every net of a
 new, resized or moved cell loses its wires, and the stage writes
 ``5_3_eco_placed.odb``. ``flow/eco_route.sh`` then runs the detailed router in
 a session of its own. A repair that changed no cell keeps the routed database
-as it is. If the router stops with DRT-1231, a pin without an access point,
-the second attempt routes every signal net again from the guides. The stage
-writes ``5_3_eco.odb``.
+as it is. The first attempt routes every signal net again from the guides,
+which finished with 0 violations in 74.8 minutes in r14. If it stops with
+DRT-1231, a pin without an access point, the second attempt routes only the
+nets of the changed cells. The stage writes ``5_3_eco.odb``.
 
 In runs r09 and r11 the router stopped with DRT-1231 on pins of nets that the
 ECO had not touched, in r11 on cells more than 4 um from any new cell. Both
