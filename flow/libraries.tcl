@@ -90,6 +90,25 @@ proc read_constraints {} {
   source $platform/setRC.tcl
 }
 
+# extracted parasitics for a one-scene check
+# extract_parasitics alone leaves the timing graph without wire parasitics in this OpenROAD (a routed
+# block's clock arrivals were the same before and after it), so the extraction is written to a SPEF
+# and read back, and a probe pin whose arrival does not move stops the check
+proc read_extracted_parasitics {probe} {
+  global platform
+  set bare [get_property $probe arrival_max_rise]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] extract_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  set annotated [get_property $probe arrival_max_rise]
+  if {$annotated == $bare} {
+    error "extracted parasitics were not applied: [get_full_name $probe] arrives at $bare ps either way"
+  }
+  puts [format "parasitics: extracted, %s from %.1f to %.1f ps" [get_full_name $probe] $bare $annotated]
+}
+
 # electrical repair
 # repair_design leaves alone every net that carries a constant, and both modes hold scan_en, so its
 # case analysis is lifted in every mode for the repair and put back afterwards. Sign-off checks the

@@ -10,8 +10,7 @@ source $platform/setRC.tcl
 
 # a routed database is extracted and timed with its clock tree, a placed one estimated with ideal clocks
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  puts "parasitics: extracted"
+  read_extracted_parasitics [lindex [all_registers -clock clk -clock_pins] end]
 } else {
   estimate_parasitics -placement
   puts "parasitics: estimated from placement"

@@ -12,7 +12,7 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set routed [expr {[[$block findNet clk] getWire] ne "NULL"}]
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_extracted_parasitics [lindex [all_registers -clock clk -clock_pins] end]
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
