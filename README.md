@@ -62,7 +62,7 @@ run's commit.
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 on b78051c; the survivor, 99, acts only while attribute setup stalls, which no port traffic causes (doc/verification.rst) | sign-off `mutants` |
 | power | | 81.2 mW at TT in the workload, 46.8 mW of it in the macros (estimate, conservative by about 25 mW, see doc/floorplan.rst), 9.2 mW in the clock network (r14n) | sign-off `power` |
 | hold buffers | | 381 at placement, 3,312 at the tree, 292 at global route and 175 in the ECO; 4,160 BUFx2 in the final database (r14) | flow logs, `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | 67 minutes (4,011 s, 5 passed) on a fresh clone of 7dbf27f at 3 + 4 threads beside r14's routing; the function lane (3,997 s) is the longer, most of it the Verilator builds of the bench | `.ci/run` |
+| CI | about 20 minutes | 32 minutes (1,947 s, 7 passed) on a fresh clone of 99f403a at 4 + 3 threads beside a flow run; the flow lane through global placement (1,761 + 186 s at 3 threads) is now the longer, with the bench, coverage and mutants (961, 1,025 and 1,283 s) side by side | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -88,7 +88,7 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - the lane's stage spread (83.3 ps, r14), which three attempts at moving logic between stages did not close, the barycentric unit's (80.8 ps, r14) and a lane register's fan-out of 33;
 - 420 cells that drive nothing, on unread bits of kept register copies;
 - `make signoff` as one command: r14 stopped at the hand-off views (STA-0103, fixed in 08f2544, then the LEF check on the M8 straps, fixed in 64f1fc9), and its sign-off and view checks then ran as separate commands;
-- CI at 67 minutes against the 20-minute aim;
+- CI at 32 minutes against the 20-minute aim (99f403a, beside a flow run);
 - release 1.0 and the committed views in `views/`, which wait for a run that signs off;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
