@@ -110,3 +110,15 @@ load_ff = 10
 module = "tsi_tile_scan"
 text = ["default: begin"]
 reason = "the scan state register holds only its five coded states after reset, and no input leads to the other three codes"
+
+[[rebuilt]]
+built = "build/handoff/lonavala_tsi.lef"
+committed = "views/lonavala_tsi.lef"
+
+[[rebuilt]]
+built = "build/handoff/lonavala_tsi_slow.lib"
+committed = "views/lonavala_tsi_slow.lib"
+
+[[rebuilt]]
+built = "build/handoff/lonavala_tsi_fast.lib"
+committed = "views/lonavala_tsi_fast.lib"
