@@ -161,6 +161,36 @@ apply from global and detailed routing on.
      - 0 router violations, routed and after the ECO; deck clean on 66 windows (r14n)
      - 17,660 (58%) at the tree
      - :doc:`r14_closing`
+   * - r15
+     - de609b4 (one make signoff from a clean clone)
+     - stopped at global placement after 16 minutes, to take 81754f9
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r16_closing`
+   * - r16
+     - 81754f9 (one make signoff from a clean clone; 06a4480, README and pending only, pulled before sign-off)
+     - fill, hand-off views and sign-off: SIGNOFF PASS
+     - +12.0 at SS after the ECO (sign-off); +14.3 on the routed extraction before it (flow)
+     - 0
+     - +8.2 at FF after the ECO (sign-off)
+     - 0
+     - 0 router violations, routed and after the ECO; deck clean on 66 windows
+     - 17,785 (59%) at global route; 12,464 cell area after fill
+     - :doc:`r16_closing`
+   * - p17
+     - 81754f9 with the dead-cell change applied, not committed
+     - placement, 4 threads, beside r16
+     - +19.8 at SS after placement repair (flow, ideal clocks)
+     - 0
+     - -0.1 at FF after placement repair (flow)
+     - not routed
+     - not routed
+     - 17,154 (57%) at placement (r16: 17,191)
+     - :doc:`r16_closing`
 
-``signoff.csv`` holds the figures of the whole run r14 after its ECO, as written by
+``signoff.csv`` holds the figures of the whole run r16 after its ECO, as written by
 ``signoff run --record``.
