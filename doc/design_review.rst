@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second set of cases was raised later against the same plan. Every finding below is folded into :doc:`plan` and
 :doc:`interface`. The last column names the test or run in this repository
-that covers it. Every bench run named there passes on commit 4a837e4 (the
-RTL of 8b018ee, ``tb/run.sh``, ten runs) unless the row says otherwise.
+that covers it. Every bench run named there passes in the sign-off of run r16
+(commit 81754f9: ``bench`` 14 of 14, and ``gatesim`` on the synthesized and
+final netlists) unless the row says otherwise.
 
 Findings of the first review
 ----------------------------
@@ -55,8 +56,11 @@ Findings of the first review
        (a869661): barycentric unit 17.7 ps (pass), lane 95.9 ps (miss, with s3
        the stage with most slack in both runs). Run r12 moved the pair
        compare from s4 into s3 in two cuts, which placed at 109.4 and
-       111.5 ps against 91.0 ps for the frozen RTL (r11), so the lane stays
-       open.
+       111.5 ps against 91.0 ps for the frozen RTL (r11). These figures were
+       timed without wire parasitics, which the check applies since
+       81754f9. On r16, routed and extracted with wires: barycentric unit
+       62.9 ps (pass), lane 136.1 ps (miss, s3 265.8 ps of slack), so the
+       lane stays open.
    * - DR-5
      - The per-cycle budget of 770 ps ignored scan flops, setup, skew and
        OCV; the typical-only SRAM views hide a 310 ps read at SS.
@@ -73,7 +77,9 @@ Findings of the first review
        where setup is -58.7 ps at SS on 52 scissor registers behind one net
        with 0.52 ns of slew and hold -7.3 ps at FF on a ``scan_in[8]`` path;
        after r14's ECO, setup -4.7 ps on 7 of those registers and hold
-       -4.7 ps at FF on ``scan_in[9]``.
+       -4.7 ps at FF on ``scan_in[9]``. Run r16, with electrical repair in
+       the ECO and 15 ps more hold margin on the scan inputs, passes:
+       setup +12.0 ps at SS, hold +8.2 ps at FF in both modes.
    * - DR-6
      - The kit's 256x32 model ORs each write into the old word, and the
        64x256 macro has only an empty stub.
@@ -113,7 +119,7 @@ Findings of the first review
      - four-state Icarus simulation ``scripts/xcheck.sh`` (passes: 267
        samples, no control output unknown after reset); gate-level
        simulation of every bench run on both netlists from random starts
-       passes (sign-off ``gatesim``, r08)
+       passes (sign-off ``gatesim``, r08 and r16)
 
 Cases raised later
 ------------------
