@@ -11,7 +11,7 @@ the timing budgets that ``constraints/`` and ``flow/`` implement.
 Outline
 -------
 
-The outline is fixed at 216.432 x 146.880 um (31,790 um2, aspect 1.473), the
+The outline is fixed at 216.432 x 146.880 um (31,790 um2, aspect 1.474), the
 size that gave the frozen netlist of run r09 a starting utilization of 54.05%.
 It no longer follows the cell area, so that a later netlist change cannot move
 the pins or the macros. The starting utilization of each run is printed by
@@ -34,18 +34,20 @@ macros stay on track.
    * - core
      - 212.112 x 142.560 um, 30,239 um2
    * - aspect
-     - 1.473 (goal 1.45 to 1.55)
+     - 1.474 (goal 1.45 to 1.55)
    * - macro area
      - 5,218.9 um2 (6 x 8.36 x 42.0 um plus 2 x 33.25 x 46.8 um)
    * - starting utilization of the frozen netlist
      - 54.05% (run r09)
+   * - starting and placed utilization
+     - 54.26% and 58.86% (run r16)
 
 Placement by unit
 -----------------
 
-.. figure:: ../runs/r14_units.png
+.. figure:: ../runs/r16_units.png
 
-   Placement of run r14 by unit (``scripts/unit_png.py``)
+   Placement of run r16 by unit (``scripts/unit_png.py``)
 
 The placement follows the data flow from north to south. The input buffer
 sits at the triangle pins on the north edge, with the three setup units
@@ -319,11 +321,15 @@ of the die's 330 windows (74,159 markers in 11 such rules) and on 66 windows
 of a second draw (``--seed 2``, 73,260 markers in the same rules). M6.W.2 is
 not among them.
 
-.. figure:: ../runs/r11_ir_vdd.png
+On the final database of run r16 the drop is 8.97 mV (1.28%) on VDD and
+9.56 mV (1.37%) on VSS, both worst at ``clkbuf_balance_56`` in the pin channel
+of the south-west bank.
 
-   VDD drop, sign-off on the clock tree database of run r11 with this grid
+.. figure:: ../runs/r16_ir_vdd.png
 
-.. figure:: ../runs/r11_ir_vss.png
+   VDD drop, sign-off of run r16 after its ECO
+
+.. figure:: ../runs/r16_ir_vss.png
 
    VSS drop, the same run
 
@@ -376,8 +382,17 @@ present order, on the same placement, 188 buffers took them from
 281.9-345.9 ps to 309.4-344.3 ps. Balancing raises the median register
 arrival that the SRAM clocks were matched to, and in r14 the SRAM clock pins
 were the earliest sinks of ``clk``, so the SRAM delay buffers are set again
-after balancing (``delay_memory_clocks``). Run r15 is the first to route this
-order.
+after balancing (``delay_memory_clocks``).
+
+Run r16 is the first to route this order. In its tree stage 199 buffers (27
+in front of gate copies and 172 in front of leaf buffers) took the registers
+from 282.0-349.5 ps to 312.7-350.0 ps, and the SRAM clock pins then lay at
+324.2 to 333.1 ps and needed no further delay buffer (estimated parasitics,
+as printed by ``flow/cts.tcl``). On the extracted final database
+``scripts/check_clock.tcl`` gives the sinks of ``clk`` from 289.4 to
+333.4 ps at SS, so the skew is 44.0 ps against the 40 ps target, and the
+SRAM clock pins lie between 293.9 and 310.9 ps. The latest sinks are
+registers of the tile scan.
 
 ``ring_clk`` enters on the west edge and has a tree of its own for the ring
 node's registers. It has no insertion cap, because the ring ports have 1.6 ns
@@ -530,10 +545,10 @@ with the last other flop of the chain.
      - flops per chain
    * - 0 to 22
      - ``clk``
-     - 463 or 464 (10,662 flops at the first full placement)
+     - 490 or 491 (11,272 flops, run r16)
    * - 23
      - ``ring_clk``
-     - 308
+     - 308 (run r16)
 
 The stitching step also builds ``scan_en`` as a planned tree from its west
 pin: a BUFx16f at the pin, one BUFx12f at the west end of each of 12 bands of
@@ -543,7 +558,8 @@ the same clock leaf follow each other, keeping the same flops in each chain and
 its last flop in place. Every Q to SI pair that missed hold on the placement of
 run r11 sat across two leaves, and the reordering took the leaf changes along
 the chains from 4,903 to 1,702 and the hold buffers of the tree stage from
-5,638 to 3,314 (estimated parasitics, on the r11 placement).
+5,638 to 3,314 (estimated parasitics, on the r11 placement). In run r16 it
+took the leaf changes from 4,781 to 1,655.
 
 The flow times the two modes of sign-off, func and shift, from the same SDC
 files (``constraints/func.sdc`` and ``constraints/shift.sdc``), which hold
@@ -619,6 +635,22 @@ output wires of the registers that the RTL marks with keep are kept as well
 Global placement is timing driven at a target density of 0.70. Setup is
 repaired at the slow corner and hold at the fast one.
 
+.. list-table:: Hold buffers, run r16
+   :header-rows: 1
+
+   * - stage
+     - buffers
+   * - placement (``flow/place.tcl``)
+     - 391
+   * - clock trees (``flow/cts.tcl``)
+     - 3,486
+   * - global route (``flow/global_route.tcl``)
+     - 508
+   * - timing ECO (``flow/eco.tcl``)
+     - 191
+   * - final database (``scripts/hold_buffers.tcl``)
+     - 4,576, all BUFx2 (RVT)
+
 .. list-table:: Checks
    :header-rows: 1
 
@@ -657,7 +689,34 @@ check on the tree, and ``make check-routed`` runs it and the placed checks on
 the final database. ``make handoff`` builds the layout and the hand-off views
 and checks each view once, and ``make signoff`` builds everything, runs the
 sign-off command and then every own check (``scripts/signoff_all.sh``), and
-fails if any of them failed.
+fails if any of them failed. The placed checks run there on the routed
+database before fill, whose fillers would count into the utilization, and the
+clock check on the final database.
+
+.. list-table:: Own checks, run r16
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``scripts/check_floorplan.tcl``
+     - pass, utilization as under `Outline`_
+   * - ``scripts/check_vt.tcl``
+     - pass, SLVT 22.4% of 88,973 cells
+   * - ``scripts/check_fanout.tcl``
+     - pass, at most 26 sinks in ``tsi_lane`` and 32 in ``tsi_bary``
+   * - ``scripts/check_balance.tcl``
+     - fail, lane stages spread over 136.1 ps, barycentric stages over 62.9 ps
+   * - ``scripts/check_clock.tcl``
+     - pass, figures under `Clock tree`_
+
+Before commit 81754f9 the clock and stage balance checks called
+``extract_parasitics`` on a routed database and timed it at once, but that
+command alone does not annotate the timing graph. Their figures on routed
+databases, those of r14 among them, were therefore timed without wire
+parasitics. The checks now write the extraction to a SPEF and read it back,
+and they stop with an error unless the arrival at a probe clock pin moves (in
+r16 from 230.0 to 310.3 ps). The stage spreads above and the clock figures
+of r16 under `Clock tree`_ are the first that were timed with wires.
 
 Clock tree build
 ----------------
@@ -730,7 +789,8 @@ new, resized or moved cell loses its wires, and the stage writes
 ``5_3_eco_placed.odb``. ``flow/eco_route.sh`` then runs the detailed router in
 a session of its own. A repair that changed no cell keeps the routed database
 as it is. The first attempt routes every signal net again from the guides,
-which finished with 0 violations in 74.8 minutes in r14. If it stops with
+which finished with 0 violations in r14 (74.8 minutes) and again in r16,
+where the detailed router took 41.2 minutes for 89,047 nets. If it stops with
 DRT-1231, a pin without an access point, the second attempt routes only the
 nets of the changed cells. The stage writes ``5_3_eco.odb``.
 

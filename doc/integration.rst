@@ -9,9 +9,9 @@ block's boundary: pins, port budgets, clocks, resets, scan, supply, layers and
 power. What happens at the ports cycle by cycle is in :doc:`interface`, and
 the physical plan behind the figures is in :doc:`floorplan`.
 
-Figures marked *run r14* come from the closing run r14, and those marked
-*r14n* from the sign-off of its routed database before the ECO. Cells that
-are still empty had not been measured on r14 when this was written.
+Figures marked *run r16* come from the closing run r16, one ``make
+signoff`` of commit 81754f9 from a clean checkout, which ended in SIGNOFF
+PASS. They were taken on its final database, after the timing ECO.
 
 Views
 -----
@@ -217,7 +217,7 @@ slack that the model shows and the block does not have. The parent must keep
 that much slack on the path, or time the boundary flat with the block's
 netlist and SPEF.
 
-.. list-table:: Model slack minus the block's own slack, run r14
+.. list-table:: Model slack minus the block's own slack, run r16
    :header-rows: 1
 
    * - corner
@@ -227,31 +227,31 @@ netlist and SPEF.
    * - SS
      - input to register, setup
      - 0.0 ps
-     - +21.3 ps
+     - +21.1 ps
    * - SS
      - input to register, hold
      - 0.0 ps
-     - +18.2 ps
+     - +19.8 ps
    * - SS
      - register to output, late
-     - -25.9 ps
      - -27.2 ps
+     - -28.6 ps
    * - SS
      - register to output, early
-     - +39.5 ps (not judged)
-     - +37.5 ps
+     - +38.7 ps (not judged)
+     - +36.8 ps
    * - FF
      - input to register, setup
      - 0.0 ps
-     - +12.1 ps
+     - +12.2 ps
    * - FF
      - input to register, hold
      - 0.0 ps
-     - +11.1 ps
+     - +12.0 ps
    * - FF
      - register to output, late
-     - -11.9 ps
-     - -12.5 ps
+     - -11.7 ps
+     - -12.3 ps
    * - FF
      - register to output, early
      - +21.5 ps (not judged)
@@ -272,7 +272,7 @@ the mean arrival at the registers, midway between early and late, from which
 the port budgets count. ``make handoff`` prints them in the logs of the model
 sessions.
 
-.. list-table:: Clock arrival, extracted, run r14
+.. list-table:: Clock arrival, extracted, run r16
    :header-rows: 1
 
    * - clock
@@ -283,28 +283,35 @@ sessions.
      - mean for the port budgets
    * - ``clk``
      - SS
-     - 264.4 ps
-     - 313.1 ps
-     - 48.7 ps
-     - 270.9 ps
+     - 280.0 ps
+     - 324.1 ps
+     - 44.0 ps
+     - 281.1 ps
    * - ``clk``
      - FF
-     - 170.7 ps
-     - 212.2 ps
-     - 41.4 ps
-     - 176.2 ps
+     - 181.4 ps
+     - 212.3 ps
+     - 30.9 ps
+     - 181.3 ps
    * - ``ring_clk``
      - SS
-     - 88.5 ps
-     - 103.4 ps
-     - 14.9 ps
-     - 89.1 ps
+     - 86.0 ps
+     - 98.9 ps
+     - 12.9 ps
+     - 86.2 ps
    * - ``ring_clk``
      - FF
-     -
-     -
-     -
-     -
+     - 55.3 ps
+     - 66.9 ps
+     - 11.6 ps
+     - 56.3 ps
+
+These arrivals are timed as in the models, without a driving cell on the
+clock pin. The block's own clock check (``scripts/check_clock.tcl``) times
+``clk`` with the ``BUFx2_ASAP7_75t_L`` driver of the block's constraints and
+gives, at SS in run r16, the latest sink at 333.4 ps and a skew of 44.0 ps,
+against the 40 ps target. The eight memory clock pins lie between 293.9 and
+310.9 ps there.
 
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,11 +382,11 @@ inverting output, so shifted data inverts at every flop.
    * - 0 to 22
      - ``scan_in[22:0]``, ``scan_out[22:0]``
      - ``clk``
-     - 489 or 490, 11,266 in all (run r14)
+     - 490 or 491, 11,272 in all (run r16)
    * - 23
      - ``scan_in[23]``, ``scan_out[23]``
      - ``ring_clk``
-     - 308 (run r14)
+     - 308 (run r16)
 
 Shift runs at 100 MHz (10 ns) on both clocks with ``scan_en`` held at 1
 (``constraints/shift.sdc``), and clock gates take ``scan_en`` as their test
@@ -418,18 +425,22 @@ The parent must connect each rail at these points or more densely.
 The drop inside the block adds to the parent's drop up to these points, and
 the 3% limit per rail is shared between the two levels.
 
-.. list-table:: Static drop inside the block, run r14n
+.. list-table:: Static drop inside the block, run r16
    :header-rows: 1
 
    * - rail
      - drop
      - share of the 3% limit
    * - ``VDD``
-     - 1.22% (8.57 mV)
-     - 41%
-   * - ``VSS``
-     - 1.29% (9.06 mV)
+     - 1.28% (8.97 mV)
      - 43%
+   * - ``VSS``
+     - 1.37% (9.56 mV)
+     - 46%
+
+On both rails the worst point is at the clock buffer ``clkbuf_balance_56``
+(x 42.1 um, y 43.5 um on VDD and 43.7 um on VSS), in the pin channel of the
+d2 macro of the south-west coefficient bank.
 
 Layers and keep-outs
 --------------------
@@ -448,23 +459,28 @@ in R0 only.
 Power
 -----
 
-.. list-table:: Power in the sustained workload at TT, run r14n
+.. list-table:: Power in the sustained workload at TT, run r16
    :header-rows: 1
 
    * - group
      - power
    * - clock network
-     - 9.22 mW
+     - 9.49 mW
    * - registers
-     - 14.81 mW
+     - 14.85 mW
    * - logic
-     - 10.33 mW
+     - 10.61 mW
    * - memory macros (estimate)
      - 46.81 mW
    * - leakage (included above)
      - 1.32 mW
    * - total
-     - 81.17 mW
+     - 81.75 mW
+
+Of the total, 47.57 mW is internal power, 10.86 mW switching power and
+1.32 mW leakage. The remaining 22.0 mW is the memory power that the
+specification states (2 mW for each 256x32 and 5 mW for each 64x256 macro),
+which sign-off adds to the macros' own Liberty power.
 
 Run r08, on the RTL before it was frozen, measured 78.5 mW in total, of which
 46.8 mW were in the memory macros.
