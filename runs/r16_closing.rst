@@ -118,6 +118,16 @@ r14, passed: 11,771 of 11,807 registers' next states proved equal to the RTL,
 and 36 compare points rest on 64 random runs of 20,000 cycles. Why r14n
 differed has not been read.
 
+Release run
+-----------
+
+``signoff run signoff/lonavala_tsi.toml --release -j 14`` ran from the main
+working copy at 06:18 UTC on r16's build folder, after the hand-off views of
+r16 were committed in ``views/`` and named under ``[[rebuilt]]`` (091698e). It
+ended SIGNOFF PASS with 30 checks passed in 2,485 s: lock, rebuilt (3 of 3
+views equal to the build) and record (19 of 19 figures as in
+``runs/signoff.csv``) passed besides the 27 of r16's own sign-off.
+
 Own checks
 ----------
 

@@ -31,6 +31,12 @@ their causes and the attempts made are listed below and in
 [signoff/pending](signoff/pending). Every figure names the run that gave it;
 [runs/runs.rst](runs/runs.rst) gives each run's commit.
 
+**Release 1.0** is tagged `v1.0` on this commit. Its release run,
+`signoff run signoff/lonavala_tsi.toml --release` from the main working copy
+on r16's build (sign-off files, RTL and views unchanged since 091698e), ended
+**SIGNOFF PASS** with 30 checks passed (lock, rebuilt and record among them;
+frozen, antenna, levels and faults not applicable), in 2,485 s at 14 threads.
+
 ## Targets and results
 
 | target | requirement | result | source |
@@ -59,7 +65,7 @@ their causes and the attempts made are listed below and in
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r16); the survivor, 99, acts only while attribute setup stalls, which no port traffic causes (doc/verification.rst) | sign-off `mutants` |
 | power | | 81.8 mW at TT in the workload, 46.8 mW of it in the macros (estimate, conservative by about 25 mW, see doc/floorplan.rst), 9.5 mW in the clock network (r16) | sign-off `power` |
 | hold buffers | | 391 at placement, 3,486 at the tree, 508 at global route and 191 in the ECO; 4,576 in the final database (r16) | flow logs, `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | 30 minutes (1,796 s, 7 passed) on a fresh clone of 32460f6 at 4 + 3 threads beside r16's routing; the flow lane through global placement (1,605 + 191 s at 3 threads) is the longer, with the bench, coverage and mutants side by side | `.ci/run` |
+| CI | about 20 minutes | 33 minutes (1,965 s, 7 passed) on a fresh clone of e41d065 at 4 + 3 threads beside the release run; the flow lane through global placement (1,804 + 161 s at 3 threads) is the longer, with the bench, coverage and mutants side by side (1,262 s for the mutants) | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -76,13 +82,14 @@ Closed at this commit:
 - the flow from synthesis to GDS with the sign-off modes in every stage, the timing ECO as a scripted stage on the routed database, the hand-off views with a check of each, and `make signoff` as one command with every own check and a summary (r16, 4 hours at 8 threads);
 - SIGNOFF PASS on r16: setup, hold, slew and capacitance, IR drop, DRC, LVS, equivalence, rtl, routing, crossings, gate-level simulation, the bench, coverage, mutants and power;
 - the own checks of r16 but two: scan shift through all 24 chains, four-state reset, insertion delay, utilization, Vt mix, register fan-out, throughput and latency;
+- release 1.0 (`v1.0`), whose `--release` run passed on r16's build;
 - the hand-off views of r16's final database (GDS, LEF, SS and FF models, netlist, SPEF, SDC per mode and corner), each with its check passed; the abstract and both models are committed in `views/` and held to the build by sign-off's `rebuilt`.
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
 - the lane's stage spread, 136.1 ps against 80 ps (r16): s3 keeps 265.8 ps of slack because synthesis maps the short s2 to s3 logic against the period wherever the cut lies, and three attempts at moving logic between stages missed; the earlier figures (83.3 to 95.9 ps) were timed without wire parasitics;
 - the clock skew, 44.0 ps against the plan's 40 ps (r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing;
-- 376 cells that drive nothing and 94 lane flops that see only zeros; a synthesis and RTL change that takes 695 cells off synthesis has been tried at placement only (p17);
-- CI at 30 minutes against the 20-minute aim;
+- 376 cells that drive nothing and 94 lane flops that see only zeros; a synthesis and RTL change that takes 695 cells off synthesis has been tried at placement only (p17) and is kept on the branch `dead-cells`;
+- CI at 33 minutes against the 20-minute aim (e41d065, at 4 + 3 threads beside another run);
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
 ## Tools
