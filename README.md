@@ -65,7 +65,7 @@ frozen, antenna, levels and faults not applicable), in 2,485 s at 14 threads.
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (r16); the survivor, 99, acts only while attribute setup stalls, which no port traffic causes (doc/verification.rst) | sign-off `mutants` |
 | power | | 81.8 mW at TT in the workload, 46.8 mW of it in the macros (estimate, conservative by about 25 mW, see doc/floorplan.rst), 9.5 mW in the clock network (r16) | sign-off `power` |
 | hold buffers | | 391 at placement, 3,486 at the tree, 508 at global route and 191 in the ECO; 4,576 in the final database (r16) | flow logs, `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | 33 minutes (1,965 s, 7 passed) on a fresh clone of e41d065 at 4 + 3 threads beside the release run; the flow lane through global placement (1,804 + 161 s at 3 threads) is the longer, with the bench, coverage and mutants side by side (1,262 s for the mutants) | `.ci/run` |
+| CI | about 20 minutes | 28 minutes (1,703 s, 7 passed) on a fresh clone of a8cfa69 alone on the machine at the default 6 + 8 threads; the flow lane through global placement (1,595 + 108 s) is the longer, and global placement alone takes about 1,220 s of it; the bench, coverage and mutants run side by side (915, 945 and 1,048 s) | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -89,7 +89,7 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
 - the lane's stage spread, 136.1 ps against 80 ps (r16): s3 keeps 265.8 ps of slack because synthesis maps the short s2 to s3 logic against the period wherever the cut lies, and three attempts at moving logic between stages missed; the earlier figures (83.3 to 95.9 ps) were timed without wire parasitics;
 - the clock skew, 44.0 ps against the plan's 40 ps (r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing;
 - 376 cells that drive nothing and 94 lane flops that see only zeros; a synthesis and RTL change that takes 695 cells off synthesis has been tried at placement only (p17) and is kept on the branch `dead-cells`;
-- CI at 33 minutes against the 20-minute aim (e41d065, at 4 + 3 threads beside another run);
+- CI at 28 minutes against the 20-minute aim (a8cfa69), most of it in global placement;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
 ## Tools
