@@ -15,5 +15,6 @@ final_odb ?= $(results)/6_final.odb
 routed_odb ?= $(results)/5_3_eco.odb
 
 .PHONY: signoff
-signoff: $(results)/6_final.gds $(handoff_target)
-	THREADS=$(THREADS) SIGNOFF_ARGS='$(signoff_args)' scripts/signoff_all.sh $(final_odb) $(routed_odb)
+signoff: $(results)/6_final.gds
+	THREADS=$(THREADS) HANDOFF_TARGET=$(handoff_target) SIGNOFF_ARGS='$(signoff_args)' \
+	  scripts/signoff_all.sh $(final_odb) $(routed_odb)

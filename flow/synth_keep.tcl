@@ -1,7 +1,10 @@
-# the output wires of the registers that the RTL marks with keep are kept too, so that every copy
-# still has its own name in the netlist and check_clones can count them
+# register copies
+# opt_clean names a net after the alias with the most attributes, so an attribute on the output wire
+# of every register that the RTL marks with keep gives its flops the register's name, and
+# check_clones can count the copies. A keep on these wires would also make abc build the Q polarity
+# of every such flop, an inverter without a load wherever the readers take QN (300 cells in the netlist of r16).
 select -set kept {t:$dff} a:keep %i
-setattr -set keep 1 @kept {%co:+[Q]} {w:*} %i
+setattr -set register_name 1 @kept {%co:+[Q]} {w:*} %i
 select -clear
 
 # register arrays

@@ -127,32 +127,39 @@ module tsi_bary (
   // prefix OR instead of an increment; edge values stay below 2^48
   // the partial ORs are kept because without them synthesis merges all 48
   // prefixes into one long chain
-  (* keep *) logic [11:0] e1_group_any;
-  (* keep *) logic [11:0] e2_group_any;
-  (* keep *) logic [3:0]  e1_blocks_below;
-  (* keep *) logic [3:0]  e2_blocks_below;
-  (* keep *) logic [11:0] e1_groups_below;
-  (* keep *) logic [11:0] e2_groups_below;
+  // group 0 has nothing below it and no later group reads group 11, so
+  // neither has a kept net, which would leave a tie cell or a gate without
+  // a load
+  (* keep *) logic [10:0] e1_group_any;
+  (* keep *) logic [10:0] e2_group_any;
+  (* keep *) logic [3:1]  e1_blocks_below;
+  (* keep *) logic [3:1]  e2_blocks_below;
+  (* keep *) logic [11:1] e1_groups_below;
+  (* keep *) logic [11:1] e2_groups_below;
 
   always_comb begin
-    for (int g = 0; g < 12; g++) begin
+    for (int g = 0; g < 11; g++) begin
       e1_group_any[g] = |e1_picked[4*g +: 4];
       e2_group_any[g] = |e2_picked[4*g +: 4];
     end
-    for (int block = 0; block < 4; block++) begin
+    for (int block = 1; block < 4; block++) begin
       e1_blocks_below[block] = 1'b0;
       e2_blocks_below[block] = 1'b0;
-      for (int g = 0; g < 12; g++) begin
+      for (int g = 0; g < 11; g++) begin
         if (g < 3 * block) begin
           e1_blocks_below[block] = e1_blocks_below[block] | e1_group_any[g];
           e2_blocks_below[block] = e2_blocks_below[block] | e2_group_any[g];
         end
       end
     end
-    for (int g = 0; g < 12; g++) begin
-      e1_groups_below[g] = e1_blocks_below[g / 3];
-      e2_groups_below[g] = e2_blocks_below[g / 3];
-      for (int h = 0; h < 12; h++) begin
+    for (int g = 1; g < 12; g++) begin
+      e1_groups_below[g] = 1'b0;
+      e2_groups_below[g] = 1'b0;
+      if (g >= 3) begin
+        e1_groups_below[g] = e1_blocks_below[g / 3];
+        e2_groups_below[g] = e2_blocks_below[g / 3];
+      end
+      for (int h = 0; h < 11; h++) begin
         if (h >= 3 * (g / 3) && h < g) begin
           e1_groups_below[g] = e1_groups_below[g] | e1_group_any[h];
           e2_groups_below[g] = e2_groups_below[g] | e2_group_any[h];
@@ -176,8 +183,8 @@ module tsi_bary (
   logic [47:0] e1_magnitude;
   logic [47:0] e2_magnitude;
 
-  assign e1_magnitude = magnitude(e1_picked[49], e1_picked[47:0], e1_groups_below);
-  assign e2_magnitude = magnitude(e2_picked[49], e2_picked[47:0], e2_groups_below);
+  assign e1_magnitude = magnitude(e1_picked[49], e1_picked[47:0], {e1_groups_below, 1'b0});
+  assign e2_magnitude = magnitude(e2_picked[49], e2_picked[47:0], {e2_groups_below, 1'b0});
 
   // the normalization shifts by whole 16-bit blocks here, where the stage has
   // time to spare after the magnitude, and by the rest in stage 2; three

@@ -322,6 +322,11 @@ module tsi_lane #(
     return ~x_of(above) & ~z_of(above);
   endfunction
 
+  // bit i of the term that a select picks; the low copy covers bits 16:0
+  function automatic logic route(input logic [5:1] select, input logic [2:0] bits, input int i);
+    return i < 17 ? |(select[2:1] & bits[2:1]) : |(select[5:3] & bits);
+  endfunction
+
   // flag copies: 0 to 5 the halves of the gap muxes, 6 and 7 the scales, 8
   // and 9 the select registers, 10 the signs
   logic [10:0][2:0] above;
@@ -388,14 +393,18 @@ module tsi_lane #(
   logic [1:0][33:0] s2_half;
   logic [1:0][32:4] s2_generate;
   logic [16:0] s2_base_significand;
-  logic [1:0][2:0] s2_x_select;
-  logic [1:0][2:0] s2_y_select;
-  logic [1:0][2:0] s2_z_select;
-  logic [1:0][2:0] s2_u_select;
-  logic [1:0][2:0] s2_v_select;
+  logic [5:1] s2_x_select;
+  logic [5:1] s2_y_select;
+  logic [5:1] s2_z_select;
+  logic [5:1] s2_u_select;
+  logic [5:1] s2_v_select;
   logic s2_near;
-  logic [5:0] s2_y_shift;
-  logic [6:0] s2_z_shift;
+  logic [5:4] s2_y_shift;
+  logic [6:4] s2_z_shift;
+  logic [1:0][3:0] s2_y_low;
+  logic [1:0][3:0] s2_y_low_hold;
+  logic [1:0][3:0] s2_z_low;
+  logic [1:0][3:0] s2_z_low_hold;
   logic [33:0] s2_z_mask;
   logic s2_pair_gap_zero;
   logic [3:0] s2_pair_gap_one;
@@ -413,8 +422,8 @@ module tsi_lane #(
     s2_generate <= product_generate;
     s2_base_significand <= s1_base_significand;
     s2_near <= near;
-    s2_y_shift <= gap_xy[5:0];
-    s2_z_shift <= gap_xz[7] ? 7'd127 : gap_xz[6:0];
+    s2_y_shift <= gap_xy[5:4];
+    s2_z_shift <= gap_xz[7] ? 3'd7 : gap_xz[6:4];
     s2_z_mask <= z_mask;
     s2_pair_gap_zero <= pair_gap == 8'd0;
     s2_sign_x <= sign_x;
@@ -429,17 +438,35 @@ module tsi_lane #(
                 | ({8{z_scale[2]}} & s1_scale[2]);
   end
 
-  // one copy of the routing selects per 17 bits; keep stops the copies
-  // being merged. y and z are routed as zero in the far case, where s4 uses
-  // neither, so that s4 needs the near flag only on the bits of x.
+  // one copy of the routing selects per 17 bits, bits 2:1 for the low bits
+  // and 5:3 for the high bits; keep stops the copies being merged. The base
+  // term is zero below bit 17, so the low copy has no select for it. y and z
+  // are routed as zero in the far case, where s4 uses neither, so that s4
+  // needs the near flag only on the bits of x.
   for (genvar c = 0; c < 2; c++) begin : select_copy
+    localparam int FIRST = c == 0 ? 1 : 0;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [2:0] x_next;
+    logic [2:0] y_next;
+    logic [2:0] z_next;
+    logic [2:0] u_next;
+    logic [2:0] v_next;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign x_next = x_of(above[c+8]);
+    assign y_next = near ? y_of(above[c+8]) : 3'd0;
+    assign z_next = near ? z_of(above[c+8]) : 3'd0;
+    assign u_next = near ? x_of(above[c+8]) : y_of(above[c+8]);
+    assign v_next = near ? y_of(above[c+8]) : z_of(above[c+8]);
+
     (* keep *)
     always_ff @(posedge clk) begin
-      s2_x_select[c] <= x_of(above[c+8]);
-      s2_y_select[c] <= near ? y_of(above[c+8]) : 3'd0;
-      s2_z_select[c] <= near ? z_of(above[c+8]) : 3'd0;
-      s2_u_select[c] <= near ? x_of(above[c+8]) : y_of(above[c+8]);
-      s2_v_select[c] <= near ? y_of(above[c+8]) : z_of(above[c+8]);
+      s2_x_select[3*c+2:3*c+FIRST] <= x_next[2:FIRST];
+      s2_y_select[3*c+2:3*c+FIRST] <= y_next[2:FIRST];
+      s2_z_select[3*c+2:3*c+FIRST] <= z_next[2:FIRST];
+      s2_u_select[3*c+2:3*c+FIRST] <= u_next[2:FIRST];
+      s2_v_select[3*c+2:3*c+FIRST] <= v_next[2:FIRST];
     end
   end
 
@@ -448,6 +475,18 @@ module tsi_lane #(
     (* keep *)
     always_ff @(posedge clk) begin
       s2_pair_gap_one[c] <= pair_gap == 8'd1;
+    end
+  end
+
+  // the shifts by 1 to 8 of both alignments are done in s3, one copy of
+  // each amount and of its complement per 25 bits
+  for (genvar c = 0; c < 2; c++) begin : low_shift_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s2_y_low[c] <= gap_xy[3:0];
+      s2_y_low_hold[c] <= ~gap_xy[3:0];
+      s2_z_low[c] <= gap_xz[7] ? 4'd15 : gap_xz[3:0];
+      s2_z_low_hold[c] <= gap_xz[7] ? 4'd0 : ~gap_xz[3:0];
     end
   end
 
@@ -467,11 +506,11 @@ module tsi_lane #(
 
   always_comb begin
     for (int i = 0; i < 34; i++) begin
-      x_term[i] = |(s2_x_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
-      y_term[i] = |(s2_y_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
-      z_term[i] = |(s2_z_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
-      u_term[i] = |(s2_u_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
-      v_term[i] = |(s2_v_select[i / 17] & {term[2][i], term[1][i], term[0][i]});
+      x_term[i] = route(s2_x_select, {term[2][i], term[1][i], term[0][i]}, i);
+      y_term[i] = route(s2_y_select, {term[2][i], term[1][i], term[0][i]}, i);
+      z_term[i] = route(s2_z_select, {term[2][i], term[1][i], term[0][i]}, i);
+      u_term[i] = route(s2_u_select, {term[2][i], term[1][i], term[0][i]}, i);
+      v_term[i] = route(s2_v_select, {term[2][i], term[1][i], term[0][i]}, i);
     end
   end
 
@@ -485,18 +524,75 @@ module tsi_lane #(
     end
   end
 
+  // low alignment of y and z: fifteen zero bits below each term take the
+  // shifts by 1 to 8 without losing a bit, and s4 shifts by 16 and up
+  logic [4:0][48:0] y_low_level;
+  logic [4:0][48:0] z_low_level;
+
+  assign y_low_level[0] = {y_term, 15'd0};
+  assign z_low_level[0] = {z_term, 15'd0};
+
+  for (genvar k = 0; k < 4; k++) begin : low_step
+    logic [1:0] y_amount;
+    logic [1:0] y_hold;
+    logic [1:0] z_amount;
+    logic [1:0] z_hold;
+
+    for (genvar c = 0; c < 2; c++) begin : copy
+      assign y_amount[c] = s2_y_low[c][k];
+      assign y_hold[c] = s2_y_low_hold[c][k];
+      assign z_amount[c] = s2_z_low[c][k];
+      assign z_hold[c] = s2_z_low_hold[c][k];
+    end
+
+    tsi_lane_shift #(
+      .WIDTH(49),
+      .LEVELS(1),
+      .FIRST(k),
+      .GROUP(25),
+      .COPIES(2),
+      .LEFT(1'b0)
+    ) y_shifter (
+      .value(y_low_level[k]),
+      .amount(y_amount),
+      .hold(y_hold),
+      .result(y_low_level[k+1])
+    );
+
+    tsi_lane_shift #(
+      .WIDTH(49),
+      .LEVELS(1),
+      .FIRST(k),
+      .GROUP(25),
+      .COPIES(2),
+      .LEFT(1'b0)
+    ) z_shifter (
+      .value(z_low_level[k]),
+      .amount(z_amount),
+      .hold(z_hold),
+      .result(z_low_level[k+1])
+    );
+  end
+
   logic [33:0] s3_x;
-  logic [33:0] s3_y;
+  logic [48:0] s3_y;
   logic [33:0] s3_z;
+  logic [48:0] s3_z_low;
   logic [34:0] s3_u;
   logic [33:0] s3_v;
   logic s3_z_sticky;
   logic [10:6] s3_near;
   logic [10:0] s3_far;
-  logic [3:0][5:0] s3_y_shift;
-  logic [3:0][5:0] s3_y_hold;
-  logic [5:0][6:0] s3_z_shift;
-  logic [5:0][6:0] s3_z_hold;
+  logic [3:0] s3_y_shift_16;
+  logic [3:0] s3_y_hold_16;
+  logic [3:0] s3_y_shift_32;
+  logic [3:0] s3_y_hold_32;
+  logic [5:2] s3_z_shift_16;
+  logic [5:2] s3_z_hold_16;
+  logic [5:0] s3_z_shift_32;
+  logic [5:0] s3_z_hold_32;
+  logic [5:0] s3_z_shift_64;
+  logic [5:0] s3_z_hold_64;
   logic s3_pair_gap_zero;
   logic s3_pair_gap_one;
   logic [3:0] s3_sign_x;
@@ -510,8 +606,9 @@ module tsi_lane #(
 
   always_ff @(posedge clk) begin
     s3_x <= x_term;
-    s3_y <= y_term;
+    s3_y <= y_low_level[4];
     s3_z <= z_term;
+    s3_z_low <= z_low_level[4];
     s3_u <= u_aligned;
     s3_v <= v_term;
     s3_z_sticky <= |(z_term & s2_z_mask);
@@ -567,20 +664,35 @@ module tsi_lane #(
   end
 
   // one copy of each shift amount per 17 bits of shifter, and its complement
-  // in a register of its own, so that no inverter doubles the load
+  // in a register of its own, so that no inverter doubles the load. The z
+  // field holds data from bit 53 up, so with the levels applied from the
+  // shift by 16 upwards its two low groups of the shift by 16 only ever pass
+  // zeros and get no copy. Reordering the levels would put data in them.
   for (genvar c = 0; c < 4; c++) begin : y_shift_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      s3_y_shift[c] <= s2_y_shift;
-      s3_y_hold[c] <= ~s2_y_shift;
+      s3_y_shift_16[c] <= s2_y_shift[4];
+      s3_y_hold_16[c] <= ~s2_y_shift[4];
+      s3_y_shift_32[c] <= s2_y_shift[5];
+      s3_y_hold_32[c] <= ~s2_y_shift[5];
+    end
+  end
+
+  for (genvar c = 2; c < 6; c++) begin : z_shift_16_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_z_shift_16[c] <= s2_z_shift[4];
+      s3_z_hold_16[c] <= ~s2_z_shift[4];
     end
   end
 
   for (genvar c = 0; c < 6; c++) begin : z_shift_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      s3_z_shift[c] <= s2_z_shift;
-      s3_z_hold[c] <= ~s2_z_shift;
+      s3_z_shift_32[c] <= s2_z_shift[5];
+      s3_z_hold_32[c] <= ~s2_z_shift[5];
+      s3_z_shift_64[c] <= s2_z_shift[6];
+      s3_z_hold_64[c] <= ~s2_z_shift[6];
     end
   end
 
@@ -610,64 +722,57 @@ module tsi_lane #(
   // every level of the alignment shifters is an instance of its own, so
   // that synthesis cannot merge levels, which would use each amount bit
   // several times on every bit
-  logic [6:0][67:0] y_level;
-  logic [7:0][101:0] z_level;
+  logic [2:0][67:0] y_level;
+  logic [3:0][101:0] z_level;
+  logic [1:0][3:0] y_amount;
+  logic [1:0][3:0] y_hold;
+  logic [2:0][5:0] z_amount;
+  logic [2:0][5:0] z_hold;
   logic [67:0] y_aligned;
   logic [101:0] z_aligned;
 
-  assign y_level[0] = {s3_y, 34'd0};
-  assign z_level[0] = {s3_z, 68'd0};
+  assign y_level[0] = {s3_y, 19'd0};
+  assign z_level[0] = {s3_z_low, 53'd0};
 
-  for (genvar k = 0; k < 6; k++) begin : y_step
-    logic [3:0] amount;
-    logic [3:0] hold;
+  assign y_amount = {s3_y_shift_32, s3_y_shift_16};
+  assign y_hold = {s3_y_hold_32, s3_y_hold_16};
+  assign z_amount = {s3_z_shift_64, s3_z_shift_32, s3_z_shift_16, 2'd0};
+  assign z_hold = {s3_z_hold_64, s3_z_hold_32, s3_z_hold_16, 2'b11};
 
-    for (genvar c = 0; c < 4; c++) begin : copy
-      assign amount[c] = s3_y_shift[c][k];
-      assign hold[c] = s3_y_hold[c][k];
-    end
-
+  for (genvar k = 0; k < 2; k++) begin : y_step
     tsi_lane_shift #(
       .WIDTH(68),
       .LEVELS(1),
-      .FIRST(k),
+      .FIRST(k + 4),
       .GROUP(17),
       .COPIES(4),
       .LEFT(1'b0)
     ) y_shifter (
       .value(y_level[k]),
-      .amount(amount),
-      .hold(hold),
+      .amount(y_amount[k]),
+      .hold(y_hold[k]),
       .result(y_level[k+1])
     );
   end
 
-  for (genvar k = 0; k < 7; k++) begin : z_step
-    logic [5:0] amount;
-    logic [5:0] hold;
-
-    for (genvar c = 0; c < 6; c++) begin : copy
-      assign amount[c] = s3_z_shift[c][k];
-      assign hold[c] = s3_z_hold[c][k];
-    end
-
+  for (genvar k = 0; k < 3; k++) begin : z_step
     tsi_lane_shift #(
       .WIDTH(102),
       .LEVELS(1),
-      .FIRST(k),
+      .FIRST(k + 4),
       .GROUP(17),
       .COPIES(6),
       .LEFT(1'b0)
     ) z_shifter (
       .value(z_level[k]),
-      .amount(amount),
-      .hold(hold),
+      .amount(z_amount[k]),
+      .hold(z_hold[k]),
       .result(z_level[k+1])
     );
   end
 
-  assign y_aligned = y_level[6];
-  assign z_aligned = z_level[7];
+  assign y_aligned = y_level[2];
+  assign z_aligned = z_level[3];
 
   // row controls, one set per 10 bits of the window
   //

@@ -88,7 +88,6 @@ simulation, equivalence, crossings, LVS and routing pass.
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
@@ -121,6 +120,9 @@ simulation, equivalence, crossings, LVS and routing pass.
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL lonavala_tsi (not signed off): 22 passed; failed: rtl, ir, drc, slack, electrical
+
+The lock check (left out above) was not applicable: the run's checkout held no
+locked copy of the specification's files, so nothing was compared.
 
 The SE slew comes from the clock gate clones, whose SE pins join the scan
 enable nets after placement's repair, so a repair of those nets after the

@@ -8,28 +8,51 @@ set ::clock_tree_built $routed
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 
-# a routed database is extracted and timed with its clock tree, a placed one estimated with ideal clocks
+# a routed database is extracted and timed with its clock tree, a placed one estimated with ideal
+# clocks, and an unplaced one (the synthesized netlist in its floorplan) timed without wires, so
+# that its figures give the logic depth of each stage alone
+set placed 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set placed [$inst isPlaced]
+    break
+  }
+}
 if {$routed} {
   read_extracted_parasitics [lindex [all_registers -clock clk -clock_pins] end]
-} else {
+} elseif {$placed} {
   estimate_parasitics -placement
   puts "parasitics: estimated from placement"
+} else {
+  puts "parasitics: none (unplaced netlist, logic depth only)"
 }
 set window 80.0
 
-# pipeline registers by unit and stage
+# pipeline registers by unit and stage, and by instance of the unit
 # synthesis names the last stage of each unit after the ports that it drives
 set final_stage {lane {out_ 8} bary {qw_w 4}}
 set stages {}
+set copies {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![regexp {^[^/]*(lane|bary)[^/]*/(.*)$} $name -> unit leaf]} continue
+  if {![regexp {^([^/]*(lane|bary)[^/]*)/(.*)$} $name -> copy unit leaf]} continue
   if {![string match SDF* [[$inst getMaster] getName]]} continue
   if {[regexp {^s(\d)_} $leaf -> stage]} {
-    dict lappend stages $unit,$stage [sta::find_pin $name/D]
   } elseif {[string match [lindex [dict get $final_stage $unit] 0]* $leaf]} {
-    dict lappend stages $unit,[lindex [dict get $final_stage $unit] 1] [sta::find_pin $name/D]
+    set stage [lindex [dict get $final_stage $unit] 1]
+  } else {
+    continue
   }
+  set pin [sta::find_pin $name/D]
+  dict lappend stages $unit,$stage $pin
+  dict lappend copies $unit,$stage,$copy $pin
+}
+
+# each instance of a unit on its own, for the record; the check judges the worst of each stage
+foreach key [lsort -dictionary [dict keys $copies]] {
+  lassign [split $key ,] unit stage copy
+  set paths [find_timing_paths -to [dict get $copies $key] -path_delay max -group_path_count 1]
+  puts [format "%s %s s%d worst slack %.1f ps" $unit $copy $stage [get_property [lindex $paths 0] slack]]
 }
 
 set failures 0

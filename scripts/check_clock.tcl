@@ -48,8 +48,16 @@ foreach entry [lrange $arrivals end-9 end] {
   puts [format "  %.1f ps %s" {*}$entry]
 }
 
+set failures 0
 if {$latest > $limit} {
   puts [format "FAIL: insertion delay %.1f ps over %.0f ps" $latest $limit]
+  incr failures
+}
+if {$skew > $target_skew} {
+  puts [format "FAIL: skew %.1f ps over %.0f ps" $skew $target_skew]
+  incr failures
+}
+if {$failures} {
   exit 1
 }
-puts [format "PASS: insertion delay %.1f ps within %.0f ps" $latest $limit]
+puts [format "PASS: insertion delay %.1f ps within %.0f ps, skew %.1f ps within %.0f ps" $latest $limit $skew $target_skew]

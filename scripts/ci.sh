@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # the function and flow lanes run side by side, each with a fixed share of the cores, so that
-# neither starves the other (4 + 8 of 15 by default)
+# neither starves the other (6 + 8 of 15 by default)
 function_threads=${FUNCTION_THREADS:-6}
 flow_threads=${FLOW_THREADS:-8}
 logs=build/ci

@@ -50,6 +50,14 @@ check() {
   step "$name" env ODB="$database" openroad -threads "$threads" -no_init -exit "scripts/$script.tcl"
 }
 
+# hand-off views
+# built here rather than as a prerequisite of make's signoff target, so that a failed view still
+# leaves every check below to run
+if [ -n "${HANDOFF_TARGET:-}" ]; then
+  step handoff make --no-print-directory "$HANDOFF_TARGET"
+  figure '^PASS|^FAIL|^Error|\*\*\*'
+fi
+
 # sign-off command
 # only SIGNOFF PASS passes here, because OPEN and PARTIAL still have failed or unrun checks
 step signoff signoff run signoff/lonavala_tsi.toml -j "$threads" --out "$out" ${SIGNOFF_ARGS:-}
@@ -82,6 +90,9 @@ figure '^largest register fan-out' 's/^largest register fan-out in //; s/ \(.*//
 
 check hold_buffers hold_buffers "$final_odb"
 figure '^hold buffers: ' 's/^hold buffers: //'
+
+check unloaded check_unloaded "$final_odb"
+figure '^cells with an output' 's/^cells with an output: [0-9]+; //'
 
 # throughput and latency
 # the bench prints them as FIGURE lines, which the sign-off run keeps as bench figures in report.json
