@@ -18,6 +18,7 @@
     "rtl/tsi_bary.sv",
     "rtl/tsi_issue.sv",
     "rtl/tsi_lane_shift.sv",
+    "rtl/tsi_lane_flip.sv",
     "rtl/tsi_lane.sv",
     "rtl/tsi_vary_pack.sv",
     "rtl/tsi_ring_node.sv",

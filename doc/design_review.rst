@@ -155,3 +155,56 @@ Cases raised later
      - At most one operand is ever below the rounding window, so its
        sticky bit carries that operand's sign.
      - model case file; lane unit bench; bench run ``fp_specials``
+
+Reading of the lane's s3 and s4 boundary
+----------------------------------------
+
+The cut that moves the y and z alignment shifts by 1, 2 and 4 from s4 into
+s3 (lane stages in :doc:`plan`) was read against the requirements and a description
+of the cut alone, before its RTL landed, looking for a failing case. The
+reading checked the shift identity for every y shift from 0 to 63 and every
+z shift from 0 to 127 on one-hot and random 34-bit terms, and the groups
+whose shift selects can be tied. It found no case in which the cut changes a
+result. The landed cut also moves the shift by 8 into s3, by the same
+identity with fifteen zero bits below each term in place of seven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - fix
+     - covered by
+   * - LR-1
+     - The tied shift selects of the low groups are only correct with the
+       s4 levels applied in ascending order. In descending order a z shift
+       of 72 would lose bits 24 to 8 of the level-64 result.
+     - weakness
+     - The levels are instantiated from the shift by 16 upwards, and the
+       RTL comment on the copies states the order.
+     - lane unit bench (651,396 vectors, 0 differing, on 05507e7)
+   * - LR-2
+     - If synthesis merged the two s2 copies of a low shift amount, one
+       register would drive 49 selects, over the fan-out limit of 32.
+     - weakness
+     - The copies carry the keep attribute like every other register copy
+       in the lane.
+     - ``scripts/check_clones.py`` on the synthesized netlist;
+       ``scripts/check_fanout.tcl`` in the run record of r17
+   * - LR-3
+     - The benefit is not shown by the cut itself. s4 stays limited by the
+       pair compare, so only s3 moves, and s3 must lose at least 56.2 ps.
+     - weakness
+     - Stage slacks measured on the synthesized, placed and routed
+       databases of r17.
+     - ``scripts/check_balance.tcl``, run record of r17
+   * - LR-4
+     - The z term is also kept unshifted in s3, since the pass case places
+       it where x was, and the new 49-bit registers must share the lane's
+       clock gate and scan treatment.
+     - note
+     - s3_z stays beside s3_z_low. Both are ordinary pipeline registers of
+       the lane behind its clock gate.
+     - scan shift and ``xcheck`` in r17

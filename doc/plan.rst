@@ -367,9 +367,11 @@ wide, with no case analysis.
        order flags, term order, pair choice, shift amounts, z sticky mask
    * - s3
      - product carry-propagate adds; routing of x, y, z and of the compare
-       pair; z sticky bit
+       pair; z sticky bit; alignment of y and z by the low four bits of
+       their shift amounts (1 to 15 places)
    * - s4
-     - pair compare, alignment of y and z into the window, 3:2 compression
+     - pair compare, alignment of y and z by the rest of their shift
+       amounts (16, 32 and 64 places), 3:2 compression
    * - s5
      - 105-bit window add; all-zero flags of each 8-bit block
    * - s6

@@ -63,9 +63,10 @@ The front end is ``tsi_input``, ``tsi_setup_edge``, ``tsi_setup_rcp``,
      - issue to allocator
      - the oldest triangle's marker has passed the lane read stage
    * - ``free_comp_m1``
-     - 5
+     - 4
      - issue to allocator
-     - its component count minus one; ceil(n / 2) pairs are freed
+     - bits 4:1 of its component count minus one, which is the number of
+       pairs freed minus one (ceil(n / 2) pairs)
 
 Record read
 -----------

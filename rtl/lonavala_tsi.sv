@@ -125,7 +125,7 @@ module lonavala_tsi #(
   logic [95:0]         qw_w1;
   logic [95:0]         qw_w2;
   logic                free_valid;
-  logic [4:0]          free_comp_m1;
+  logic [4:1]          free_comp_m1;
 
   // lanes
   logic                lane_clk;

@@ -9,7 +9,7 @@ module tsi_alloc (
   output logic [5:0] alloc_slot,
 
   input  logic       free_valid,
-  input  logic [4:0] free_comp_m1,
+  input  logic [4:1] free_comp_m1,
 
   output logic       busy
 );
@@ -22,7 +22,7 @@ module tsi_alloc (
 
   // pairs per triangle
   assign pairs_taken = 5'(({1'b0, setup_comp_m1} + 6'd2) >> 1);
-  assign pairs_freed = 5'(({1'b0, free_comp_m1} + 6'd2) >> 1);
+  assign pairs_freed = {1'b0, free_comp_m1} + 5'd1;
 
   assign alloc_ready = !records_used[6] && pairs_free >= {4'd0, pairs_taken};
   assign busy = records_used != 7'd0;

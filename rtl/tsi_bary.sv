@@ -125,17 +125,16 @@ module tsi_bary (
 
   // negation flips every bit above the lowest one, so the magnitude takes a
   // prefix OR instead of an increment; edge values stay below 2^48
-  // the partial ORs are kept because without them synthesis merges all 48
-  // prefixes into one long chain
-  // group 0 has nothing below it and no later group reads group 11, so
-  // neither has a kept net, which would leave a tie cell or a gate without
-  // a load
-  (* keep *) logic [10:0] e1_group_any;
-  (* keep *) logic [10:0] e2_group_any;
-  (* keep *) logic [3:1]  e1_blocks_below;
-  (* keep *) logic [3:1]  e2_blocks_below;
-  (* keep *) logic [11:1] e1_groups_below;
-  (* keep *) logic [11:1] e2_groups_below;
+  // prefix ORs by group of 4 bits and block of 12
+  // group 0 has nothing below it and no later group reads group 11. None of
+  // these nets is kept, because abc then built some of them a second time,
+  // a gate without a load, while their readers took another copy.
+  logic [10:0] e1_group_any;
+  logic [10:0] e2_group_any;
+  logic [3:1]  e1_blocks_below;
+  logic [3:1]  e2_blocks_below;
+  logic [11:1] e1_groups_below;
+  logic [11:1] e2_groups_below;
 
   always_comb begin
     for (int g = 0; g < 11; g++) begin
@@ -211,8 +210,18 @@ module tsi_bary (
   assign e1_blocks = leading_blocks(e1_magnitude);
   assign e2_blocks = leading_blocks(e2_magnitude);
 
+  logic [47:0] e1_shifted;
+  logic [47:0] e2_shifted;
+
+  assign e1_shifted = block_shift(e1_magnitude, e1_blocks);
+  assign e2_shifted = block_shift(e2_magnitude, e2_blocks);
+
   logic [47:0] s1_magnitude1;
   logic [47:0] s1_magnitude2;
+  logic [15:4] s1_high1;
+  logic [15:4] s1_high2;
+  logic [15:1] s1_low1;
+  logic [15:1] s1_low2;
   logic [1:0]  s1_blocks1;
   logic [1:0]  s1_blocks2;
   logic        s1_sign1;
@@ -222,8 +231,8 @@ module tsi_bary (
   logic [4:0]  s1_comp_m1;
 
   always_ff @(posedge pipe_clk) begin
-    s1_magnitude1 <= block_shift(e1_magnitude, e1_blocks);
-    s1_magnitude2 <= block_shift(e2_magnitude, e2_blocks);
+    s1_magnitude1 <= e1_shifted;
+    s1_magnitude2 <= e2_shifted;
     s1_blocks1 <= e1_blocks;
     s1_blocks2 <= e2_blocks;
     s1_sign1 <= e1_picked[49];
@@ -233,6 +242,19 @@ module tsi_bary (
     s1_retire <= sq_retire;
     s1_last <= sq_retire || pick_last;
     s1_comp_m1 <= sq_comp_m1;
+  end
+
+  // the fine count reads copies of the top bits, one for its upper two
+  // bits and one for its lower two, so that no bit drives the count and
+  // every shifter position at once (34 sinks on one bit without copies, 33
+  // with a single copy). The upper count bits do not depend on the low four
+  // of the 16 bits, and no count bit on the lowest.
+  (* keep *)
+  always_ff @(posedge pipe_clk) begin
+    s1_high1 <= e1_shifted[47:36];
+    s1_high2 <= e2_shifted[47:36];
+    s1_low1 <= e1_shifted[47:33];
+    s1_low2 <= e2_shifted[47:33];
   end
 
   // quad fields wait here for the last fragment; only one quad's last
@@ -288,8 +310,19 @@ module tsi_bary (
   logic [17:0] normalized1;
   logic [17:0] normalized2;
 
-  assign fine1 = leading_zeros(s1_magnitude1[47:32]);
-  assign fine2 = leading_zeros(s1_magnitude2[47:32]);
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] fine1_high;
+  logic [3:0] fine1_low;
+  logic [3:0] fine2_high;
+  logic [3:0] fine2_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign fine1_high = leading_zeros({s1_high1, 4'd0});
+  assign fine1_low = leading_zeros({s1_low1, 1'b0});
+  assign fine2_high = leading_zeros({s1_high2, 4'd0});
+  assign fine2_low = leading_zeros({s1_low2, 1'b0});
+  assign fine1 = {fine1_high[3:2], fine1_low[1:0]};
+  assign fine2 = {fine2_high[3:2], fine2_low[1:0]};
   assign zeros1 = {s1_blocks1, fine1};
   assign zeros2 = {s1_blocks2, fine2};
   assign zero1 = s1_blocks1 == 2'd3;

@@ -33,7 +33,7 @@ module tsi_issue #(
   output logic                  lane_clk_en,
 
   output logic                  free_valid,
-  output logic [4:0]            free_comp_m1,
+  output logic [4:1]            free_comp_m1,
 
   output logic                  ev_quad,
   output logic                  ev_stall
@@ -343,7 +343,7 @@ module tsi_issue #(
 
   always_ff @(posedge clk) begin
     if (release_marker)
-      free_comp_m1 <= marker_comp_m1[marker_head];
+      free_comp_m1 <= marker_comp_m1[marker_head][4:1];
   end
 
   // read pipeline

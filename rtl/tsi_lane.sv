@@ -585,13 +585,13 @@ module tsi_lane #(
   logic [10:0] s3_far;
   logic [3:0] s3_y_shift_16;
   logic [3:0] s3_y_hold_16;
-  logic [3:0] s3_y_shift_32;
+  logic [2:0] s3_y_shift_32;
   logic [3:0] s3_y_hold_32;
   logic [5:2] s3_z_shift_16;
   logic [5:2] s3_z_hold_16;
-  logic [5:0] s3_z_shift_32;
+  logic [4:0] s3_z_shift_32;
   logic [5:0] s3_z_hold_32;
-  logic [5:0] s3_z_shift_64;
+  logic [2:0] s3_z_shift_64;
   logic [5:0] s3_z_hold_64;
   logic s3_pair_gap_zero;
   logic s3_pair_gap_one;
@@ -668,13 +668,23 @@ module tsi_lane #(
   // field holds data from bit 53 up, so with the levels applied from the
   // shift by 16 upwards its two low groups of the shift by 16 only ever pass
   // zeros and get no copy. Reordering the levels would put data in them.
+  // at the top of the field, groups that the shift would fill from beyond
+  // the field only ever take zeros from above, so they need the complement
+  // of their amount alone: y group 3 of the shift by 32, z group 5 of the
+  // shift by 32 and z groups 3 to 5 of the shift by 64
   for (genvar c = 0; c < 4; c++) begin : y_shift_copy
     (* keep *)
     always_ff @(posedge clk) begin
       s3_y_shift_16[c] <= s2_y_shift[4];
       s3_y_hold_16[c] <= ~s2_y_shift[4];
-      s3_y_shift_32[c] <= s2_y_shift[5];
       s3_y_hold_32[c] <= ~s2_y_shift[5];
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : y_shift_32_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_y_shift_32[c] <= s2_y_shift[5];
     end
   end
 
@@ -689,10 +699,22 @@ module tsi_lane #(
   for (genvar c = 0; c < 6; c++) begin : z_shift_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      s3_z_shift_32[c] <= s2_z_shift[5];
       s3_z_hold_32[c] <= ~s2_z_shift[5];
-      s3_z_shift_64[c] <= s2_z_shift[6];
       s3_z_hold_64[c] <= ~s2_z_shift[6];
+    end
+  end
+
+  for (genvar c = 0; c < 5; c++) begin : z_shift_32_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_z_shift_32[c] <= s2_z_shift[5];
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : z_shift_64_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      s3_z_shift_64[c] <= s2_z_shift[6];
     end
   end
 
@@ -734,9 +756,12 @@ module tsi_lane #(
   assign y_level[0] = {s3_y, 19'd0};
   assign z_level[0] = {s3_z_low, 53'd0};
 
-  assign y_amount = {s3_y_shift_32, s3_y_shift_16};
+  // the top groups named at the copies repeat a neighbour's amount, which
+  // their shifters never read
+  assign y_amount = {s3_y_shift_32[2], s3_y_shift_32, s3_y_shift_16};
   assign y_hold = {s3_y_hold_32, s3_y_hold_16};
-  assign z_amount = {s3_z_shift_64, s3_z_shift_32, s3_z_shift_16, 2'd0};
+  assign z_amount = {{3{s3_z_shift_64[2]}}, s3_z_shift_64, s3_z_shift_32[4], s3_z_shift_32,
+                     s3_z_shift_16, 2'd0};
   assign z_hold = {s3_z_hold_64, s3_z_hold_32, s3_z_hold_16, 2'b11};
 
   for (genvar k = 0; k < 2; k++) begin : y_step
@@ -899,18 +924,24 @@ module tsi_lane #(
   // the sticky, and without one it is ~window + 1. The count is taken on
   // ~window, so it can be one too high when the +1 carries into a new top bit.
 
-  // the flipped window is kept, so that each copy of the sign drives one
-  // gate per bit and not the gates of the count tree too
-  (* keep *) logic [103:0] flipped;
+  // the window is flipped in an instance of its own, so that each copy of
+  // the sign drives one gate per bit and not the gates of the count tree
+  // too. A keep on the flipped bits did the same, but left an inverter
+  // without a load wherever the readers took the other polarity.
+  logic [103:0] flipped;
   logic [103:0] increment;
   logic [103:0] zero_below;
   logic [103:0] magnitude;
 
-  always_comb begin
-    for (int i = 0; i < 104; i++) begin
-      flipped[i] = s5_window[i] ^ s5_negative[i / 18];
-    end
-  end
+  tsi_lane_flip #(
+    .WIDTH(104),
+    .GROUP(18),
+    .COPIES(6)
+  ) flip (
+    .value(s5_window),
+    .negative(s5_negative),
+    .result(flipped)
+  );
 
   // the +1 reaches bit i when the window is zero below it
   for (genvar i = 0; i < 104; i++) begin : carry_reach
@@ -1044,6 +1075,15 @@ module tsi_lane #(
   end
   assign exp_count = {s6_exp_upper_zero, s6_exp_upper_zero ? exp_count_half[0] : exp_count_half[1]};
 
+  // copy 0 steers bits 17:0, which the shift by 32 only ever fills with
+  // zeros, so it takes copy 1's amount for that level, which it never reads
+  logic [5:0][3:0] normal_amount;
+
+  always_comb begin
+    normal_amount = count_amount;
+    normal_amount[0][3] = count_amount[1][3];
+  end
+
   tsi_lane_shift #(
     .WIDTH(105),
     .LEVELS(4),
@@ -1053,8 +1093,8 @@ module tsi_lane #(
     .LEFT(1'b1)
   ) normalizer (
     .value(s6_magnitude),
-    .amount(count_amount),
-    .hold(~count_amount),
+    .amount(normal_amount),
+    .hold(~normal_amount),
     .result(normal)
   );
 

@@ -466,9 +466,11 @@ module tsi_tile_scan (
     sq_coef_base <= coef_base;
     sq_rcp_y <= rcp_y;
     sq_rcp_n <= rcp_n;
+    // bit 48 repeats the sign, so that it shares the sign's flop; edge values
+    // stay below 2^48, and the barycentric unit never reads it
     for (int i = 0; i < 4; i++) begin
-      sq_e1[50*i +: 50] <= fragment_value[1][i];
-      sq_e2[50*i +: 50] <= fragment_value[2][i];
+      sq_e1[50*i +: 50] <= {fragment_value[1][i][49], fragment_value[1][i][49], fragment_value[1][i][47:0]};
+      sq_e2[50*i +: 50] <= {fragment_value[2][i][49], fragment_value[2][i][49], fragment_value[2][i][47:0]};
     end
   end
 

@@ -114,7 +114,7 @@ module tb_front;
     .alloc_pair    (alloc_pair),
     .alloc_slot    (alloc_slot),
     .free_valid    (free_valid),
-    .free_comp_m1  (free_comp_m1),
+    .free_comp_m1  (free_comp_m1[4:1]),
     .busy          (busy)
   );
 

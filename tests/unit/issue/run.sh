@@ -14,7 +14,7 @@ seed=${1:-1}
 lane=("$here/lane_standin.sv")
 defines=()
 if [ "${LANE:-standin}" = rtl ]; then
-  lane=("$rtl/tsi_rcp_pkg.sv" "$root/model/tsi_model_pkg.sv" "$rtl/tsi_lane_shift.sv" "$rtl/tsi_lane.sv")
+  lane=("$rtl/tsi_rcp_pkg.sv" "$root/model/tsi_model_pkg.sv" "$rtl/tsi_lane_shift.sv" "$rtl/tsi_lane_flip.sv" "$rtl/tsi_lane.sv")
   defines=(+define+TB_FUSED_SUM)
 fi
 echo "lane: ${lane[*]}"

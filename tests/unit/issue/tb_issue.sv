@@ -112,7 +112,7 @@ module tb_issue;
   logic [LANES*24-1:0] lane_out_result;
 
   logic        free_valid;
-  logic [4:0]  free_comp_m1;
+  logic [4:1]  free_comp_m1;
   logic        ev_quad;
   logic        ev_stall;
   logic        vary_valid;
@@ -527,8 +527,8 @@ module tb_issue;
         Triangle triangle;
         triangle = retiring.pop_front();
         frees++;
-        if (free_comp_m1 != 5'(triangle.comp_m1))
-          fail($sformatf("free_comp_m1 %0d, expected %0d", free_comp_m1, triangle.comp_m1));
+        if (free_comp_m1 != 4'(triangle.comp_m1 >> 1))
+          fail($sformatf("free_comp_m1 %0d, expected %0d", free_comp_m1, triangle.comp_m1 >> 1));
         if (reads_issued < triangle.reads_through)
           fail($sformatf("free after %0d reads, the triangle's last read is %0d",
                          reads_issued, triangle.reads_through));

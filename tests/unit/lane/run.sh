@@ -11,7 +11,7 @@ mkdir -p "$work"
 verilator --binary --timing -j 4 -O3 -Wno-fatal \
   --top-module tsi_lane_tb -Mdir "$work/obj" -o tsi_lane_tb \
   "$root/rtl/tsi_rcp_pkg.sv" "$root/model/tsi_model_pkg.sv" \
-  "$lane" "$root/rtl/tsi_lane_shift.sv" \
+  "$lane" "$root/rtl/tsi_lane_shift.sv" "$root/rtl/tsi_lane_flip.sv" \
   "$root/tests/unit/lane/tsi_lane_tb.sv" > "$work/build.log" 2>&1 || {
   tail -20 "$work/build.log"
   echo "0 passed, 1 failed"
