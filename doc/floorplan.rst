@@ -635,14 +635,17 @@ output wires of the registers that the RTL marks with keep are kept as well
 Global placement is timing driven at a target density of 0.70. Setup is
 repaired at the slow corner and hold at the fast one.
 
-Every setup repair of the flow, from placement to the ECO, treats the lane's
-pipeline registers as if the clock had 130 ps more setup uncertainty at their
-clock pins (``flow/lane_margin.tcl``), so that each lane stage keeps at least
-130 ps of slack where repair can reach it. The two lanes are the same logic,
-yet the placement of r17 gave one stage 92.9 ps of slack in lane 0 and
-167.4 ps in lane 1, a difference that alone fills most of the 80 ps allowed
-for the stage spread. Sign-off and the project's checks read the SDC
-unchanged.
+Every setup repair of the flow, from placement to the ECO, treats the
+pipeline registers of the lanes and of the barycentric unit as if the clock
+had more setup uncertainty at their clock pins, 130 ps more in the lanes and
+110 ps in the barycentric unit (``flow/stage_margin.tcl``), so that each stage
+keeps at least that much slack where repair can reach it. The two lanes are
+the same logic, yet the placement of r17 gave one stage 92.9 ps of slack in
+lane 0 and 167.4 ps in lane 1, a difference that alone fills most of the 80 ps
+allowed for the stage spread. In the first placement of r18 the barycentric
+stage 1 kept 59.6 ps against 182.7 ps in stage 3, on prefix ORs mapped to
+OR5x1 cells that repair does not touch while their slack is positive. Sign-off
+and the project's checks read the SDC unchanged.
 
 .. list-table:: Hold buffers, run r16
    :header-rows: 1

@@ -51,8 +51,8 @@ report_clock_latency -scenes func_slow
 # timing repair
 # setup binds at the slow corner and hold at the fast one, in both sign-off modes. Hold keeps 10 ps
 # of margin for the change from estimated to extracted parasitics.
-source flow/lane_margin.tcl
-tighten_lane_setup
+source flow/stage_margin.tcl
+tighten_stage_setup
 source flow/hold_margin.tcl
 widen_scan_input_hold 15
 report_scene_slack

@@ -43,8 +43,8 @@ repair_electrical
 # setup first, on the routed parasitics of all four scenes, then hold. With a hold margin of 6 ps,
 # sign-off still found a scan_in path 3.2 ps short at FF in run r08, so the margin is 10 ps, and 25 ps
 # on the paths from the scan inputs (flow/hold_margin.tcl).
-source flow/lane_margin.tcl
-tighten_lane_setup
+source flow/stage_margin.tcl
+tighten_stage_setup
 source flow/hold_margin.tcl
 widen_scan_input_hold 15
 repair_timing -setup -setup_margin 0

@@ -23,8 +23,8 @@ report_scene_slack
 # timing repair on routed estimates
 # incremental global routing around the repair stopped with GRT-0229 (an edge usage of 65535), so the
 # repair runs on this routing's parasitics and the route stage routes the repaired design again
-source flow/lane_margin.tcl
-tighten_lane_setup
+source flow/stage_margin.tcl
+tighten_stage_setup
 source flow/hold_margin.tcl
 widen_scan_input_hold 15
 repair_electrical

@@ -13,8 +13,8 @@ check_placement
 # timing repair
 # setup binds at the slow corner and hold at the fast one, in both sign-off modes. With ideal clocks
 # hold is repaired without margin, and again once the tree is built.
-source flow/lane_margin.tcl
-tighten_lane_setup
+source flow/stage_margin.tcl
+tighten_stage_setup
 estimate_parasitics -placement
 report_scene_slack
 repair_timing -setup -setup_margin 0 -repair_tns 100

@@ -23,8 +23,8 @@ report_scene_slack
 # the guides are made again after it. Hold is left to the ECO on the routed extraction: a margin of
 # 20 ps here, for the 4.9 ps that run r11 still missed at FF after 10 ps at global route, took 8,882
 # endpoints in run r13.
-source flow/lane_margin.tcl
-tighten_lane_setup
+source flow/stage_margin.tcl
+tighten_stage_setup
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement -verbose
