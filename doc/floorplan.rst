@@ -638,7 +638,7 @@ repaired at the slow corner and hold at the fast one.
 Every setup repair of the flow, from placement to the ECO, treats the
 pipeline registers of the lanes and of the barycentric unit as if the clock
 had more setup uncertainty at their clock pins, 130 ps more in the lanes and
-110 ps in the barycentric unit (``flow/stage_margin.tcl``), so that each stage
+125 ps in the barycentric unit (``flow/stage_margin.tcl``), so that each stage
 keeps at least that much slack where repair can reach it. The two lanes are
 the same logic, yet the placement of r17 gave one stage 92.9 ps of slack in
 lane 0 and 167.4 ps in lane 1, a difference that alone fills most of the 80 ps

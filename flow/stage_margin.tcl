@@ -10,7 +10,7 @@
 # A clock uncertainty on a pin replaces the clock's own for paths captured there, so the hold value of
 # constraints/common.sdc is set on the pins again. Call this ahead of widen_scan_input_hold, which sets
 # its own values on the first flops of the scan chains.
-set stage_setup_floor {lane 130 bary 110}
+set stage_setup_floor {lane 130 bary 125}
 
 # clock pins of each unit's pipeline registers, named as scripts/check_balance.tcl names them
 proc stage_capture_pins {unit} {
