@@ -36,6 +36,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# registers that synthesis keeps as one flop, so the rtl check finds no flop of their own name
+[[retimed]]
+registers = ["u_bary.s1_magnitude1[*]", "u_bary.s1_magnitude2[*]"]
+reason = "bits 47 to 33 of each magnitude have the next state of the fine count's copies s1_high and s1_low, and synthesis keeps one flop for each bit"
+
+[[retimed]]
+registers = ["sq_e1[*]", "sq_e2[*]"]
+reason = "bit 48 of each fragment value repeats its sign, so synthesis keeps one flop for both"
+
 # crossings between clk and ring_clk
 [[crossing]]
 scheme = "synchroniser"
