@@ -192,14 +192,15 @@ identity with fifteen zero bits below each term in place of seven.
      - The copies carry the keep attribute like every other register copy
        in the lane.
      - ``scripts/check_clones.py`` on the synthesized netlist;
-       ``scripts/check_fanout.tcl`` in the run record of r17
+       ``scripts/check_fanout.tcl`` in r18 (27 sinks at most in the lane)
    * - LR-3
      - The benefit is not shown by the cut itself. s4 stays limited by the
        pair compare, so only s3 moves, and s3 must lose at least 56.2 ps.
      - weakness
      - Stage slacks measured on the synthesized, placed and routed
-       databases of r17.
-     - ``scripts/check_balance.tcl``, run record of r17
+       databases of r17 and r18; in r18 the flow also repairs each pipeline
+       path to a setup floor.
+     - ``scripts/check_balance.tcl``: lane spread 40.4 ps in r18
    * - LR-4
      - The z term is also kept unshifted in s3, since the pass case places
        it where x was, and the new 49-bit registers must share the lane's
@@ -207,4 +208,4 @@ identity with fifteen zero bits below each term in place of seven.
      - note
      - s3_z stays beside s3_z_low. Both are ordinary pipeline registers of
        the lane behind its clock gate.
-     - scan shift and ``xcheck`` in r17
+     - scan shift (24 of 24 chains) and ``xcheck`` in r18

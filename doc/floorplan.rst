@@ -40,14 +40,14 @@ macros stay on track.
    * - starting utilization of the frozen netlist
      - 54.05% (run r09)
    * - starting and placed utilization
-     - 54.26% and 58.86% (run r16)
+     - 53.62% and 58.36% (run r18)
 
 Placement by unit
 -----------------
 
-.. figure:: ../runs/r16_units.png
+.. figure:: ../runs/r18_units.png
 
-   Placement of run r16 by unit (``scripts/unit_png.py``)
+   Placement of run r18 by unit (``scripts/unit_png.py``)
 
 The placement follows the data flow from north to south. The input buffer
 sits at the triangle pins on the north edge, with the three setup units
@@ -321,15 +321,17 @@ of the die's 330 windows (74,159 markers in 11 such rules) and on 66 windows
 of a second draw (``--seed 2``, 73,260 markers in the same rules). M6.W.2 is
 not among them.
 
-On the final database of run r16 the drop is 8.97 mV (1.28%) on VDD and
-9.56 mV (1.37%) on VSS, both worst at ``clkbuf_balance_56`` in the pin channel
-of the south-west bank.
+On the final database of run r18 the drop is 8.47 mV (1.21%) on VDD, worst
+at ``clkbuf_balance_59`` in the pin channel of the south-west bank, and
+9.02 mV (1.29%) on VSS, worst at ``clkbuf_memory_5`` beside the south-east
+bank. The deck passed on that run with no marker beyond the stock rules
+(258 rules run).
 
-.. figure:: ../runs/r16_ir_vdd.png
+.. figure:: ../runs/r18_ir_vdd.png
 
-   VDD drop, sign-off of run r16 after its ECO
+   VDD drop, sign-off of run r18 after its ECO
 
-.. figure:: ../runs/r16_ir_vss.png
+.. figure:: ../runs/r18_ir_vss.png
 
    VSS drop, the same run
 
@@ -545,10 +547,10 @@ with the last other flop of the chain.
      - flops per chain
    * - 0 to 22
      - ``clk``
-     - 490 or 491 (11,272 flops, run r16)
+     - 490 or 491 (11,271 flops, run r18)
    * - 23
      - ``ring_clk``
-     - 308 (run r16)
+     - 308 (run r18)
 
 The stitching step also builds ``scan_en`` as a planned tree from its west
 pin: a BUFx16f at the pin, one BUFx12f at the west end of each of 12 bands of
@@ -647,21 +649,21 @@ stage 1 kept 59.6 ps against 182.7 ps in stage 3, on prefix ORs mapped to
 OR5x1 cells that repair does not touch while their slack is positive. Sign-off
 and the project's checks read the SDC unchanged.
 
-.. list-table:: Hold buffers, run r16
+.. list-table:: Hold buffers, run r18
    :header-rows: 1
 
    * - stage
      - buffers
    * - placement (``flow/place.tcl``)
-     - 391
+     - 407
    * - clock trees (``flow/cts.tcl``)
-     - 3,486
+     - 3,793
    * - global route (``flow/global_route.tcl``)
-     - 508
+     - 207
    * - timing ECO (``flow/eco.tcl``)
-     - 191
+     - 34
    * - final database (``scripts/hold_buffers.tcl``)
-     - 4,576, all BUFx2 (RVT)
+     - 4,610, all BUFx2 (RVT)
 
 .. list-table:: Checks
    :header-rows: 1
@@ -691,21 +693,25 @@ and the project's checks read the SDC unchanged.
        worst stage of its unit
    * - ``scripts/check_clock.tcl``
      - at SS, the clock arrival at every sink of ``clk`` (registers and
-       macro clock pins) at most 350 ps, with the skew reported against the
-       40 ps target
+       macro clock pins) at most 350 ps, and the skew at most the 40 ps
+       target
+   * - ``scripts/check_unloaded.tcl``
+     - every cell with a signal output drives an input pin or an output
+       port, unless ``scripts/unloaded.txt`` lists it with a reason
 
 ``make flow-ci`` runs synthesis through the stitched global placement and the
 first three checks, and ``make check-placed`` the last four with the
 floorplan check on the placed database. ``make check-clock`` runs the clock
 check on the tree, and ``make check-routed`` runs it and the placed checks on
 the final database. ``make handoff`` builds the layout and the hand-off views
-and checks each view once, and ``make signoff`` builds everything, runs the
-sign-off command and then every own check (``scripts/signoff_all.sh``), and
-fails if any of them failed. The placed checks run there on the routed
+and checks each view once, and ``make signoff`` builds the layout, then
+builds the views, runs the sign-off command and every own check as steps of
+``scripts/signoff_all.sh``, each even when an earlier one failed, and fails
+if any of them failed. The placed checks run there on the routed
 database before fill, whose fillers would count into the utilization, and the
 clock check on the final database.
 
-.. list-table:: Own checks, run r16
+.. list-table:: Own checks, run r18
    :header-rows: 1
 
    * - script
@@ -713,13 +719,15 @@ clock check on the final database.
    * - ``scripts/check_floorplan.tcl``
      - pass, utilization as under `Outline`_
    * - ``scripts/check_vt.tcl``
-     - pass, SLVT 22.4% of 88,973 cells
+     - pass, SLVT 22.9% of 87,584 cells
    * - ``scripts/check_fanout.tcl``
-     - pass, at most 26 sinks in ``tsi_lane`` and 32 in ``tsi_bary``
+     - pass, at most 27 sinks in ``tsi_lane`` and 22 in ``tsi_bary``
    * - ``scripts/check_balance.tcl``
-     - fail, lane stages spread over 136.1 ps, barycentric stages over 62.9 ps
+     - pass, lane stages within 40.4 ps, barycentric stages within 23.7 ps
    * - ``scripts/check_clock.tcl``
-     - pass, figures under `Clock tree`_
+     - fail on the skew, 44.7 ps; insertion delay 336.2 ps
+   * - ``scripts/check_unloaded.tcl``
+     - pass, no cell without a load
 
 Before commit 81754f9 the clock and stage balance checks called
 ``extract_parasitics`` on a routed database and timed it at once, but that

@@ -9,9 +9,10 @@ block's boundary: pins, port budgets, clocks, resets, scan, supply, layers and
 power. What happens at the ports cycle by cycle is in :doc:`interface`, and
 the physical plan behind the figures is in :doc:`floorplan`.
 
-Figures marked *run r16* come from the closing run r16, one ``make
-signoff`` of commit 81754f9 from a clean checkout, which ended in SIGNOFF
-PASS. They were taken on its final database, after the timing ECO.
+Figures marked *run r18* come from run r18, the ``make signoff`` of release
+1.1 (RTL of commit 35f3831, flow of 2b602cf), whose release run on the same
+build is recorded in ``runs/r18_closing.rst``. They were taken on its final
+database, after the timing ECO.
 
 Views
 -----
@@ -217,7 +218,7 @@ slack that the model shows and the block does not have. The parent must keep
 that much slack on the path, or time the boundary flat with the block's
 netlist and SPEF.
 
-.. list-table:: Model slack minus the block's own slack, run r16
+.. list-table:: Model slack minus the block's own slack, run r18
    :header-rows: 1
 
    * - corner
@@ -227,35 +228,35 @@ netlist and SPEF.
    * - SS
      - input to register, setup
      - 0.0 ps
-     - +21.1 ps
+     - +22.4 ps
    * - SS
      - input to register, hold
      - 0.0 ps
-     - +19.8 ps
+     - +19.1 ps
    * - SS
      - register to output, late
-     - -27.2 ps
-     - -28.6 ps
+     - -25.1 ps
+     - -26.3 ps
    * - SS
      - register to output, early
-     - +38.7 ps (not judged)
-     - +36.8 ps
+     - +35.7 ps (not judged)
+     - +33.9 ps
    * - FF
      - input to register, setup
      - 0.0 ps
-     - +12.2 ps
+     - +13.0 ps
    * - FF
      - input to register, hold
      - 0.0 ps
-     - +12.0 ps
+     - +11.6 ps
    * - FF
      - register to output, late
-     - -11.7 ps
-     - -12.3 ps
+     - -12.2 ps
+     - -12.8 ps
    * - FF
      - register to output, early
-     - +21.5 ps (not judged)
-     - +20.4 ps
+     - +19.4 ps (not judged)
+     - +18.4 ps
 
 Clocks
 ------
@@ -272,7 +273,7 @@ the mean arrival at the registers, midway between early and late, from which
 the port budgets count. ``make handoff`` prints them in the logs of the model
 sessions.
 
-.. list-table:: Clock arrival, extracted, run r16
+.. list-table:: Clock arrival, extracted, run r18
    :header-rows: 1
 
    * - clock
@@ -283,35 +284,35 @@ sessions.
      - mean for the port budgets
    * - ``clk``
      - SS
-     - 280.0 ps
-     - 324.1 ps
-     - 44.0 ps
-     - 281.1 ps
+     - 282.6 ps
+     - 327.3 ps
+     - 44.7 ps
+     - 284.1 ps
    * - ``clk``
      - FF
-     - 181.4 ps
-     - 212.3 ps
-     - 30.9 ps
-     - 181.3 ps
+     - 183.2 ps
+     - 211.4 ps
+     - 28.2 ps
+     - 183.0 ps
    * - ``ring_clk``
      - SS
-     - 86.0 ps
-     - 98.9 ps
-     - 12.9 ps
-     - 86.2 ps
+     - 85.4 ps
+     - 95.9 ps
+     - 10.6 ps
+     - 86.5 ps
    * - ``ring_clk``
      - FF
-     - 55.3 ps
-     - 66.9 ps
-     - 11.6 ps
-     - 56.3 ps
+     - 54.7 ps
+     - 63.7 ps
+     - 9.0 ps
+     - 56.4 ps
 
 These arrivals are timed as in the models, without a driving cell on the
 clock pin. The block's own clock check (``scripts/check_clock.tcl``) times
 ``clk`` with the ``BUFx2_ASAP7_75t_L`` driver of the block's constraints and
-gives, at SS in run r16, the latest sink at 333.4 ps and a skew of 44.0 ps,
-against the 40 ps target. The eight memory clock pins lie between 293.9 and
-310.9 ps there.
+gives, at SS in run r18, the latest sink at 336.2 ps and a skew of 44.7 ps,
+against the 40 ps target. The eight memory clock pins lie between 294.8 and
+310.0 ps there.
 
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -382,11 +383,11 @@ inverting output, so shifted data inverts at every flop.
    * - 0 to 22
      - ``scan_in[22:0]``, ``scan_out[22:0]``
      - ``clk``
-     - 490 or 491, 11,272 in all (run r16)
+     - 490 or 491, 11,271 in all (run r18)
    * - 23
      - ``scan_in[23]``, ``scan_out[23]``
      - ``ring_clk``
-     - 308 (run r16)
+     - 308 (run r18)
 
 Shift runs at 100 MHz (10 ns) on both clocks with ``scan_en`` held at 1
 (``constraints/shift.sdc``), and clock gates take ``scan_en`` as their test
@@ -425,22 +426,23 @@ The parent must connect each rail at these points or more densely.
 The drop inside the block adds to the parent's drop up to these points, and
 the 3% limit per rail is shared between the two levels.
 
-.. list-table:: Static drop inside the block, run r16
+.. list-table:: Static drop inside the block, run r18
    :header-rows: 1
 
    * - rail
      - drop
      - share of the 3% limit
    * - ``VDD``
-     - 1.28% (8.97 mV)
-     - 43%
+     - 1.21% (8.47 mV)
+     - 40%
    * - ``VSS``
-     - 1.37% (9.56 mV)
-     - 46%
+     - 1.29% (9.02 mV)
+     - 43%
 
-On both rails the worst point is at the clock buffer ``clkbuf_balance_56``
-(x 42.1 um, y 43.5 um on VDD and 43.7 um on VSS), in the pin channel of the
-d2 macro of the south-west coefficient bank.
+The worst point on ``VDD`` is at the clock buffer ``clkbuf_balance_59``
+(x 42.1 um, y 43.5 um), in the pin channel of the d2 macro of the south-west
+coefficient bank, and on ``VSS`` at ``clkbuf_memory_5`` (x 173.7 um,
+y 43.7 um), beside the south-east bank.
 
 Layers and keep-outs
 --------------------
@@ -459,26 +461,26 @@ in R0 only.
 Power
 -----
 
-.. list-table:: Power in the sustained workload at TT, run r16
+.. list-table:: Power in the sustained workload at TT, run r18
    :header-rows: 1
 
    * - group
      - power
    * - clock network
-     - 9.49 mW
+     - 9.61 mW
    * - registers
-     - 14.85 mW
+     - 14.81 mW
    * - logic
-     - 10.61 mW
+     - 10.14 mW
    * - memory macros (estimate)
-     - 46.81 mW
+     - 46.82 mW
    * - leakage (included above)
-     - 1.32 mW
+     - 1.33 mW
    * - total
-     - 81.75 mW
+     - 81.37 mW
 
-Of the total, 47.57 mW is internal power, 10.86 mW switching power and
-1.32 mW leakage. The remaining 22.0 mW is the memory power that the
+Of the total, 47.49 mW is internal power, 10.56 mW switching power and
+1.33 mW leakage. The remaining 22.0 mW is the memory power that the
 specification states (2 mW for each 256x32 and 5 mW for each 64x256 macro),
 which sign-off adds to the macros' own Liberty power.
 

@@ -538,7 +538,8 @@ The draw on commit b78051c, with this case, caught 30 of 30, with mutants 1
 and 13 proved equivalent, and 19 of 20, with mutant 102 proved equivalent
 (``signoff run --only mutants``, 2,173 s at 4 threads). The sign-off of run
 r16 (commit 81754f9, the lane's four x sign copies included) gives the same
-result, 30 of 30 and 19 of 20 with mutant 99 surviving. Mutant 27 is caught
+result, 30 of 30 and 19 of 20 with mutant 99 surviving. The sign-off of run r18 (RTL of 35f3831) gives the same, 30 of 30 and 19
+of 20 with mutant 99 surviving. Mutant 27 is caught
 by ``fp_specials``. Mutant 99 is its only survivor. A probe copy of the bench
 with a monitor on the coefficient queues ran every run and a stress run of
 160 triangles of one to five components under the three ready patterns, on

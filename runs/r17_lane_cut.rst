@@ -1,5 +1,5 @@
 r17: the low alignment shifts moved from lane s4 into s3, placed
-===============================================================
+================================================================
 
 In r16 the lane's s3 had 265.8 ps of worst slack at SS after routing and s7
 129.6 ps, a spread of 136.1 ps against the plan's 80 ps. Earlier cuts (r05,
@@ -117,8 +117,11 @@ minimum depth (``&syn2``, ``&dch``, ``&if -g`` five times) and mapped by
 ``&nf``, whose area recovery relaxes a cone only up to the deepest cone of the
 same module, whatever the period. This fits what r12 saw: its cut made the
 add part of the deepest cone of the lane, and the add was then mapped in 4
-gates instead of 7. The same effect showed here on stages that did not
-change:
+gates instead of 7. In r16's placed database the worst s3 path did not pass
+through the add at all. It ran from a select copy through the z sticky, which
+ABC had built as a chain of AND5x1, AND4x1, NAND3 and OR3 cells rather than a
+tree, because s3 had slack to give against the deepest cone. The same effect
+showed here on stages that did not change:
 
 .. list-table:: Synthesized lane, no wires, SS, ps
    :header-rows: 1

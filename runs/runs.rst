@@ -191,6 +191,26 @@ apply from global and detailed routing on.
      - not routed
      - 17,154 (57%) at placement (r16: 17,191)
      - :doc:`r16_closing`
+   * - r17
+     - 05507e7 (the lane's low alignment shifts in s3)
+     - placement, 10 threads; stopped in the clock tree stage
+     - +1.0 at SS after placement repair (flow, ideal clocks)
+     - 0
+     - -0.0 at FF after placement repair (flow)
+     - not routed
+     - not routed
+     - 17,060 (56%) at placement
+     - :doc:`r17_lane_cut`
+   * - r18
+     - 35f3831, flow of 2b602cf (stage floors)
+     - sign-off, 10 threads; restarted twice from placement
+     - +8.2 at SS after the ECO (sign-off)
+     - 0
+     - +8.8 at FF after the ECO (sign-off)
+     - 0
+     - 0 router violations, routed and after the ECO; deck clean
+     - 17,633 (58%) at global route; 12,314 cell area after fill
+     - :doc:`r18_closing`
 
-``signoff.csv`` holds the figures of the whole run r16 after its ECO, as written by
+``signoff.csv`` holds the figures of the whole run r18 after its ECO, as written by
 ``signoff run --record``.
