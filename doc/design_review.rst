@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, and a
 second set of cases was raised later against the same plan. Every finding below is folded into :doc:`plan` and
 :doc:`interface`. The last column names the test or run in this repository
-that covers it. Every bench run named there passes in the sign-off of run r16
-(commit 81754f9: ``bench`` 14 of 14, and ``gatesim`` on the synthesized and
-final netlists) unless the row says otherwise.
+that covers it. Every bench run named there passes in the sign-offs of runs
+r16 (commit 81754f9) and r18 (RTL of 35f3831): ``bench`` 14 of 14, and
+``gatesim`` on the synthesized and final netlists, unless the row says
+otherwise.
 
 Findings of the first review
 ----------------------------

@@ -555,8 +555,8 @@ Not covered
 -----------
 
 The unit benches run on RTL only. The top-level bench runs on the
-synthesized and final netlists in sign-off's ``gatesim`` (r16, every run from
-four starting states).
+synthesized and final netlists in sign-off's ``gatesim`` (r16 and r18, every
+run from four starting states).
 The counters are not run to their wrap. Scan is held off. Verilator simulates
 two states, so the check for unknown control outputs can fail only in a
 four-state simulator. LANES other than 2 is not run.
