@@ -360,7 +360,19 @@ Release run
 
 ``signoff run signoff/lonavala_tsi.toml --release -j 14`` from the main
 working copy on r18's build, with the views and ``runs/signoff.csv`` of r18
-and the two ``[[retimed]]`` groups committed (0259380), started at 17:15 UTC.
+and the two ``[[retimed]]`` groups committed (0259380), started at 17:15 UTC
+and ended at 17:52 UTC:
+
+.. code-block:: none
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  rtl          7 of 7 items passed, 2062 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS lonavala_tsi: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Release 1.1 is this build. CI on 181ea5e passed 7 of 7 in 1,760 s at 3 + 4
+threads beside the release run.
 
 Before and after
 ----------------

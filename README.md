@@ -27,7 +27,7 @@ stages lie within 40.4 ps of each other and the barycentric unit's within
 cell of the final netlist drives a load. The sign-off inside the run failed
 two checks: `rebuilt`, because the views of r16 were still committed, and
 `rtl`, on two register groups that synthesis keeps as one flop, which are
-now listed under `[[retimed]]` with their reason. The `--release` run of release 1.1 on r18's build had not finished at this commit. One target
+now listed under `[[retimed]]` with their reason. **Release 1.1**, the `--release` run from the main working copy on r18's build with its views, record and the two `[[retimed]]` groups committed (0259380), ended **SIGNOFF PASS** with 30 checks passed (lock, rebuilt 3 of 3, rtl and record 19 of 19 among them; frozen, antenna, levels and faults not applicable) in about 37 minutes at 14 threads. One target
 of the plan is missed: the clock skew (44.7 ps against 40 ps). Every figure
 names the run that gave it; [runs/runs.rst](runs/runs.rst) gives each run's
 commit.
@@ -40,10 +40,10 @@ its commit.
 | version | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 7b75d1e (the README of a8cfa69 with the CI figure) | r16 on 81754f9, release run on its build | SIGNOFF PASS (30 passed with lock, rebuilt and record). Not accepted: the lane's stage spread was 136.1 ps against 80 ps | first complete block |
-| 1.1 | the commit that records its release run (after 0259380) | r18 (RTL of 35f3831, flow of 2b602cf), release run on its build | release run not finished at this commit | the lane's alignment shifts by 1 to 8 moved from s4 into s3; every cell of the netlist drives a load (397 cells without one in the final netlist of r16); the flow repairs the lane and barycentric pipelines to a setup floor; `make signoff` builds the views as one of its checks |
+| 1.1 | the commit of this README (RTL of 35f3831, views of 0259380) | r18 (RTL of 35f3831, flow of 2b602cf), release run on its build | SIGNOFF PASS (30 passed with lock, rebuilt, rtl and record). Accepted: every target of the specification met, balance and latency included; the plan's skew target is missed | the lane's alignment shifts by 1 to 8 moved from s4 into s3; every cell of the netlist drives a load (397 cells without one in the final netlist of r16); the flow repairs the lane and barycentric pipelines to a setup floor; `make signoff` builds the views as one of its checks |
 
 The specification accepts the block when it signs off at its targets and the
-latency and balance checks pass. Release 1.1 meets the balance and latency checks and every target of the specification (r18); it is accepted once its release run ends SIGNOFF PASS.
+latency and balance checks pass. Release 1.1 signs off and meets every target of the specification, the balance and latency checks included (r18), so it is accepted. The clock skew of 44.7 ps misses only the plan's own target of 40 ps.
 
 ## Targets and results
 
@@ -74,7 +74,7 @@ latency and balance checks pass. Release 1.1 meets the balance and latency check
 | power | | 81.4 mW at TT in the workload, 46.8 mW of it in the macros (estimate, conservative by about 25 mW, see doc/floorplan.rst), 9.6 mW in the clock network (r18) | sign-off `power` |
 | cells without a load | every cell serves the function | 0 in the final database (r18; 397 in r16) | `scripts/check_unloaded.tcl` |
 | hold buffers | | 407 at placement, 3,793 at the tree, 207 at global route and 34 in the ECO; 4,610 in the final database (r18) | flow logs, `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | 35 minutes (2,126 s, 7 passed) on a fresh clone of 35f3831 at 3 + 2 threads beside r18 at 10 threads; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
+| CI | about 20 minutes | 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
