@@ -211,6 +211,16 @@ apply from global and detailed routing on.
      - 0 router violations, routed and after the ECO; deck clean
      - 17,633 (58%) at global route; 12,314 cell area after fill
      - :doc:`r18_closing`
+   * - r19
+     - 317dd59 (release 1.1), clean checkout
+     - sign-off, 10 threads, one uninterrupted run
+     - +8.2 at SS after the ECO (sign-off)
+     - 0
+     - +8.8 at FF after the ECO (sign-off)
+     - 0
+     - 0 router violations; deck clean; every database identical to r18's
+     - 12,314 cell area after fill
+     - :doc:`r19_clean_build`
 
 ``signoff.csv`` holds the figures of the whole run r18 after its ECO, as written by
-``signoff run --record``.
+``signoff run --record``; r19 wrote the same file again.

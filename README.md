@@ -16,21 +16,27 @@ by threshold flavour (LVT blue, RVT green, SLVT red), the record store in the
 north corners, the coefficient banks in the south corners and the M9 supply
 straps.
 
-**Status.** Run r18, `make signoff` of the RTL of 35f3831 with the flow of 2b602cf in a
-fresh clone (restarted twice from placement, see
-[runs/r18_closing.rst](runs/r18_closing.rst)), meets every target of the
-specification. Setup is met by 8.2 ps at SS and hold by 8.8 ps at FF in
-both modes, with no slew or capacitance miss, IR drop at 1.21% (VDD) and
-1.29% (VSS), the deck clean and LVS and equivalence passing. The lane's
-stages lie within 40.4 ps of each other and the barycentric unit's within
-23.7 ps, against 80 ps, and the latency is 11 cycles for every quad. Every
-cell of the final netlist drives a load. The sign-off inside the run failed
-two checks: `rebuilt`, because the views of r16 were still committed, and
-`rtl`, on two register groups that synthesis keeps as one flop, which are
-now listed under `[[retimed]]` with their reason. **Release 1.1**, the `--release` run from the main working copy on r18's build with its views, record and the two `[[retimed]]` groups committed (0259380), ended **SIGNOFF PASS** with 30 checks passed (lock, rebuilt 3 of 3, rtl and record 19 of 19 among them; frozen, antenna, levels and faults not applicable) in about 37 minutes at 14 threads. One target
-of the plan is missed: the clock skew (44.7 ps against 40 ps). Every figure
-names the run that gave it; [runs/runs.rst](runs/runs.rst) gives each run's
-commit.
+**Status.** Release 1.1 is 317dd59, whose RTL is that of 35f3831 and whose
+views are those of run r18. Run r19 rebuilt it as a new user would: one
+uninterrupted `make signoff THREADS=10 signoff_args=--record` in a clean
+checkout of 317dd59 with the locked files beside it, in 3 hours 10 minutes
+([runs/r19_clean_build.rst](runs/r19_clean_build.rst)). Its sign-off step
+ended **SIGNOFF PASS** with 29 checks passed (lock, rebuilt 3 of 3 and rtl
+among them; record is written, not compared, in a run with `--record`, and
+the file it wrote equals the committed one). Every database from the
+floorplan to the final one equals r18's byte for byte, and the abstract and
+both models equal `views/`. The `--release` run on r19's build then ended
+**SIGNOFF PASS** with 30 checks passed, record 19 of 19 included, in 35
+minutes at 11 threads. The design meets every target of the specification.
+Setup is met by 8.2 ps at SS and hold by 8.8 ps at FF in both modes, with no
+slew or capacitance miss, IR drop at 1.21% (VDD) and 1.29% (VSS), the deck
+clean and LVS and equivalence passing. The lane's stages lie within 40.4 ps
+of each other and the barycentric unit's within 23.7 ps, against 80 ps, and
+the latency is 11 cycles for every quad. Every cell of the final netlist
+drives a load. Of the own checks, 12 passed and one failed: the clock skew
+of 44.7 ps misses the plan's target of 40 ps, so `make signoff` exits
+non-zero. Every figure names the run that gave it;
+[runs/runs.rst](runs/runs.rst) gives each run's commit.
 
 ## Releases
 
@@ -40,10 +46,13 @@ its commit.
 | version | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 7b75d1e (the README of a8cfa69 with the CI figure) | r16 on 81754f9, release run on its build | SIGNOFF PASS (30 passed with lock, rebuilt and record). Not accepted: the lane's stage spread was 136.1 ps against 80 ps | first complete block |
-| 1.1 | the commit of this README (RTL of 35f3831, views of 0259380) | r18 (RTL of 35f3831, flow of 2b602cf), release run on its build | SIGNOFF PASS (30 passed with lock, rebuilt, rtl and record). Accepted: every target of the specification met, balance and latency included; the plan's skew target is missed | the lane's alignment shifts by 1 to 8 moved from s4 into s3; every cell of the netlist drives a load (397 cells without one in the final netlist of r16); the flow repairs the lane and barycentric pipelines to a setup floor; `make signoff` builds the views as one of its checks |
+| 1.1 | 317dd59 (RTL of 35f3831, views of 0259380) | r18 (RTL of 35f3831, flow of 2b602cf), release run on its build; r19, one `make signoff` of 317dd59 from a clean checkout, identical to r18, and the release run on its build | SIGNOFF PASS (r18 release run and r19 release run: 30 passed with lock, rebuilt, rtl and record; r19 in-run: 29 passed). Accepted: every target of the specification met, balance and latency included; the plan's skew target is missed | the lane's alignment shifts by 1 to 8 moved from s4 into s3; every cell of the netlist drives a load (397 cells without one in the final netlist of r16); the flow repairs the lane and barycentric pipelines to a setup floor; `make signoff` builds the views as one of its checks |
 
 The specification accepts the block when it signs off at its targets and the
-latency and balance checks pass. Release 1.1 signs off and meets every target of the specification, the balance and latency checks included (r18), so it is accepted. The clock skew of 44.7 ps misses only the plan's own target of 40 ps.
+latency and balance checks pass. Release 1.1 signs off and meets every target
+of the specification, the balance and latency checks included (r18, rebuilt
+by r19), so it is accepted. The clock skew of 44.7 ps misses only the plan's
+own target of 40 ps.
 
 ## Targets and results
 
@@ -74,7 +83,7 @@ latency and balance checks pass. Release 1.1 signs off and meets every target of
 | power | | 81.4 mW at TT in the workload, 46.8 mW of it in the macros (estimate, conservative by about 25 mW, see doc/floorplan.rst), 9.6 mW in the clock network (r18) | sign-off `power` |
 | cells without a load | every cell serves the function | 0 in the final database (r18; 397 in r16) | `scripts/check_unloaded.tcl` |
 | hold buffers | | 407 at placement, 3,793 at the tree, 207 at global route and 34 in the ECO; 4,610 in the final database (r18) | flow logs, `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
+| CI | about 20 minutes | 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -88,7 +97,7 @@ timing across a hierarchy does not apply.
 Closed at this commit:
 - the specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst), [doc/units.rst](doc/units.rst)), the physical plan ([doc/floorplan.rst](doc/floorplan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)), the verification plan ([doc/verification.rst](doc/verification.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst));
 - the RTL; its changes after the freeze each name the report that asked for them;
-- the flow from synthesis to GDS with the sign-off modes in every stage, setup floors for the lane and barycentric pipelines, the timing ECO as a scripted stage on the routed database, the hand-off views with a check of each, and `make signoff` as one command that builds the views and runs the sign-off command and every own check even when one of them fails, with a summary (r18, 4 hours at 10 threads);
+- the flow from synthesis to GDS with the sign-off modes in every stage, setup floors for the lane and barycentric pipelines, the timing ECO as a scripted stage on the routed database, the hand-off views with a check of each, and `make signoff` as one command that builds the views and runs the sign-off command and every own check even when one of them fails, with a summary (r19, one uninterrupted run from a clean checkout, 3 hours 10 minutes at 10 threads);
 - the stage balance of the specification: lane 40.4 ps and barycentric unit 23.7 ps against 80 ps (r18), after the lane's alignment shifts by 1 to 8 moved into s3 (runs/r17_lane_cut.rst) and the flow's setup floors;
 - every cell of the final netlist drives a load (r18, `scripts/check_unloaded.tcl`);
 - on r18's build: setup, hold, slew and capacitance, IR drop, DRC, LVS, equivalence, routing, crossings, gate-level simulation, the bench, coverage, mutants and power; `rtl` with two `[[retimed]]` groups;
@@ -97,7 +106,6 @@ Closed at this commit:
 
 Open (each with its figure in [signoff/pending](signoff/pending) where it is a target):
 - the clock skew, 44.7 ps against the plan's 40 ps (r18; 44.0 ps in r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing;
-- no single uninterrupted `make signoff` of the release commit from a clean checkout has been run: r18 was restarted twice from placement when its flow changed, and kept the earlier stages, whose inputs did not change;
 - CI at 28 minutes alone on the machine (a8cfa69) against the 20-minute aim, most of it in global placement;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
