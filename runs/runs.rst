@@ -221,6 +221,26 @@ apply from global and detailed routing on.
      - 0 router violations; deck clean; every database identical to r18's
      - 12,314 cell area after fill
      - :doc:`r19_clean_build`
+   * - r20
+     - 317dd59 with a clock skew trim in the ECO (trial, not landed)
+     - sign-off, 4 threads, restarted at the ECO on r18's build; stopped in the sign-off step
+     - +1.2 at SS after the ECO (OpenSTA on r21's identical database)
+     - 0
+     - +2.3 at FF after the ECO (same)
+     - 0
+     - 0 router violations after the ECO route
+     - not measured
+     - :doc:`r20_clock_trim`
+   * - r21
+     - as r20
+     - sign-off, 10 threads, restarted at the ECO on r19's build
+     - +1.2 at SS after the ECO (OpenSTA); sign-off ``slack`` passed
+     - 0
+     - +2.3 at FF after the ECO (OpenSTA)
+     - 0
+     - 0 router violations after the ECO route
+     - not measured
+     - :doc:`r20_clock_trim`
 
 ``signoff.csv`` holds the figures of the whole run r18 after its ECO, as written by
 ``signoff run --record``; r19 wrote the same file again.

@@ -62,7 +62,7 @@ own target of 40 ps.
 | hold | met at FF, 10 ps uncertainty | +8.8 ps at FF in both modes, +16.3 ps at TT, +25.9 ps at SS (r18) | sign-off `slack` |
 | ring clock | 4 ns, asynchronous | met in both modes (r18) | sign-off `slack` |
 | core insertion delay | at most 350 ps at SS, every sink | 336.2 ps at SS, extracted (r18, `scripts/check_clock.tcl`); 282.6 to 327.3 ps in the model session of `make handoff` | `scripts/check_clock.tcl`, `flow/views.tcl` |
-| clock skew | 40 ps (the plan's target) | 44.7 ps at SS, extracted, late arrivals, from `u_issue/entry[0][129]` at 291.5 ps to `u_tile_scan/row_value[2][11]` at 336.2 ps (r18, **miss**); the model session also reads 44.7 ps, and sign-off's own `clock_skew` figure is 40.3 ps | `scripts/check_clock.tcl` |
+| clock skew | 40 ps (the plan's target) | 44.7 ps at SS, extracted, late arrivals, from `u_issue/entry[0][129]` at 291.5 ps to `u_tile_scan/row_value[2][11]` at 336.2 ps (r18 and r19, **miss**; 36.0 ps in trial r21, not landed); the model session also reads 44.7 ps, and sign-off's own `clock_skew` figure is 40.3 ps | `scripts/check_clock.tcl` |
 | port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | met; port-register skew 10.8 ps against 45.5 ps at SS (`constrained`, `sdc`, `clocks` pass, r18) | sign-off |
 | throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) in the bench run `workload` (r18) | sign-off `bench` |
 | latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0, in every bench run (r18) | sign-off `bench`, `goals` |
@@ -105,7 +105,7 @@ Closed at this commit:
 - the hand-off views of r18's final database (GDS, LEF, SS and FF models, netlist, SPEF, SDC per mode and corner), each with its check passed; the abstract and both models are committed in `views/` and held to the build by sign-off's `rebuilt`.
 
 Open (each with its figure in [signoff/pending](signoff/pending) where it is a target):
-- the clock skew, 44.7 ps against the plan's 40 ps (r18; 44.0 ps in r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing;
+- the clock skew, 44.7 ps against the plan's 40 ps (r18 and r19; 44.0 ps in r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing; a trim of the routed tree in the timing ECO reached 36.0 ps in trial r21 but took most of the setup and hold margin and was not landed ([runs/r20_clock_trim.rst](runs/r20_clock_trim.rst));
 - CI at 28 minutes alone on the machine (a8cfa69) against the 20-minute aim, most of it in global placement;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
