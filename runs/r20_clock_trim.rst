@@ -128,11 +128,17 @@ Result
      - 0 violations
 
 The setup and hold figures of r21 come from OpenSTA on its final database
-and SPEF, one corner and the functional constraints a session. r21's sign-off step passed ``slack`` (36 of 36), ``electrical``,
-``parasitics``, ``corners``, ``crossings``, ``lvs``, ``grid`` and the
-checks before them, and failed ``rebuilt`` on both timing models, whose
-input capacitances and arcs moved by up to 11 ps against ``views/``, which
-were not renewed for a trial.
+and SPEF, one corner and the functional constraints a session. r21's
+sign-off step passed ``slack`` (36 of 36), ``electrical``, ``parasitics``,
+``corners``, ``crossings``, ``lvs``, ``grid``, ``design``, ``structure``,
+``placement`` and ``size``, and failed ``rebuilt`` on both timing models,
+whose input capacitances and arcs moved by up to 11 ps against ``views/``,
+which were not renewed for a trial. It was then stopped to free the machine
+for CI, so ``macros``, ``bench``, ``coverage``, ``mutants``, ``gatesim``,
+``rtl``, ``routing``, ``power``, ``ir``, ``drc`` and the constraint checks
+did not run, nor did the own checks of ``make signoff``. The clock figures
+above come from ``scripts/check_clock.tcl`` run by hand on r21's final
+database. r20 was stopped in its sign-off step as well.
 
 Decision
 --------

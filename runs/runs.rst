@@ -233,7 +233,7 @@ apply from global and detailed routing on.
      - :doc:`r20_clock_trim`
    * - r21
      - as r20
-     - sign-off, 10 threads, restarted at the ECO on r19's build
+     - sign-off, 10 threads, restarted at the ECO on r19's build; stopped in the sign-off step
      - +1.2 at SS after the ECO (OpenSTA); sign-off ``slack`` passed
      - 0
      - +2.3 at FF after the ECO (OpenSTA)
