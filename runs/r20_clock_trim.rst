@@ -6,11 +6,11 @@ Release 1.1 misses the plan's skew target: the sinks of ``clk`` spread over
 trim of the clock tree on the routed database. Both are ``make signoff``
 restarted at the timing ECO on a copy of a build whose earlier stages were
 kept: r20 on r18's build at 4 threads, last started at 20:02 UTC on
-2026-12-21, and r21 on r19's build at 10 threads, started at 22:08. r18's and r19's
-databases are identical up to the ECO, and so are r20's and r21's ECO and
+2026-12-21, and r21 on r19's build at 10 threads, started at 22:08. r18's
+and r19's databases are identical up to the ECO, and so are r20's and r21's ECO and
 ECO route databases, so the two runs are one result. The trim reached
-36.0 ps, but it lifted each trimmed leaf by three times its estimate and
-took most of the setup and hold margin, so it was not landed.
+36.0 ps, but it lifted each trimmed leaf by 20 to 26 ps where at most 9 ps
+was needed, and it took most of the setup and hold margin, so it was not landed.
 
 Cause
 -----
@@ -100,7 +100,7 @@ route the trimmed leaves had moved by 20 to 26 ps.
 The last register of ``clknet_leaf_5_u_tile_scan/hand_clk_1`` ended 1.1 ps
 under the latest sink, so the 15 ps guard held only because that leaf had
 room. A BUFx2 that drives the input of a BUFx24 leaf buffer over a routed
-wire is far slower than the estimate of the ECO session.
+wire lifts the leaf by 20 to 26 ps, and the guard had assumed less.
 
 Result
 ------
