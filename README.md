@@ -17,7 +17,8 @@ north corners, the coefficient banks in the south corners and the M9 supply
 straps.
 
 **Status.** Release 1.1 is 317dd59, whose RTL is that of 35f3831 and whose
-views are those of run r18. Run r19 rebuilt it as a new user would: one
+views are those of run r18. The commits after it change only run records,
+documents and the pending list, so this checkout builds the same design. Run r19 rebuilt it as a new user would: one
 uninterrupted `make signoff THREADS=10 signoff_args=--record` in a clean
 checkout of 317dd59 with the locked files beside it, in 3 hours 10 minutes
 ([runs/r19_clean_build.rst](runs/r19_clean_build.rst)). Its sign-off step
