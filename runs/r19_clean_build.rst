@@ -115,4 +115,6 @@ faults`` after 35 minutes, with ``record`` at 19 of 19 and ``lock`` and
 What was not run
 ----------------
 
-CI was not run beside r19. The CI figure of 317dd59 is that of its landing.
+CI was not run beside r19. After it, ``.ci/run`` in a fresh clone of
+186f92a, which changes only records and documents against 317dd59, passed
+7 of 7 steps in 1,215 s alone on the machine at the default 6 + 8 threads.
