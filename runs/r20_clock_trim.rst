@@ -146,6 +146,16 @@ Decision
 The trim meets the plan's 40 ps, but each trimmed leaf needed at most 9 ps
 and got 20 to 26 ps, which cost 7 ps of setup and 6.5 ps of hold margin and ten
 times the ECO's hold buffers. The ECO script of release 1.1 stays as it is.
-A next attempt would size the trim to what each leaf needs (a stronger cell
-than BUFx2 in front of a BUFx24, or a delay matched on the routed database),
-set the guard from the measured lift, and be judged on a routed run.
+A next attempt would size the trim to what each leaf needs, set the guard
+from the measured lift, and be judged on a routed run.
+
+A swap that keeps every wire was timed on r18's final database and SPEF
+after r21: the drivers of the five early leaves in their RVT flavour
+(BUFx24 and, for the SRAM pin, BUFx12), which have the LVT cells' footprint
+and pins. At SS the sinks of ``clk`` then spread from 298.9 to 336.2 ps
+(37.3 ps), setup stayed at +8.2 ps, and hold at FF went from +8.8 to
++7.7 ps. The leaf ``clknet_leaf_5_u_tile_scan/hand_clk_1`` drives the
+register with the block's worst clock slew at TT, 59.2 ps, which the swap
+takes to 61.3 ps, over the 60 ps limit. That leaf needs another remedy, for
+example a swap of its parent driver. This was a timing session only, not a
+run.
