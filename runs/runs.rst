@@ -301,6 +301,16 @@ apply from global and detailed routing on.
      - not read
      - not measured
      - :doc:`r27_hold_margin`
+   * - r28
+     - f3fe3c6, clean checkout (release 1.2 candidate)
+     - sign-off, 10 threads, one uninterrupted run of 2 h 30 min; SIGNOFF FAIL (clocks: slew 81.7 ps at TT on 5 clock pins; rebuilt)
+     - +3.8 at SS after the ECO (sign-off)
+     - 0
+     - +7.0 at FF after the ECO (sign-off)
+     - 0
+     - 0 router violations; deck clean
+     - 11,746 cell area after fill (56.49%)
+     - :doc:`r28_candidate`
 
 ``signoff.csv`` holds the figures of the whole run r18 after its ECO, as written by
 ``signoff run --record``; r19 wrote the same file again.

@@ -19,11 +19,14 @@ straps.
 **Status.** Release 1.1 (317dd59) is the accepted release, and `views/` still
 holds its models. Release 1.2, power recovery outside the memories with
 every target of 1.1 held, is in progress and **not signed off**: this
-checkout's flow differs from 1.1's (see [Release 1.2](#release-12-in-progress)),
-and its one candidate run, r26 on c322b65, ended SIGNOFF FAIL on setup
-(-3.7 ps at SS), slew and the views, with 28.92 mW outside the macros against
-34.56 mW in release 1.1. The RTL and the bench are those of 1.1. The rest of
-this paragraph and the targets table are release 1.1's.
+checkout's flow differs from 1.1's (see [Release 1.2](#release-12-in-progress)).
+Its second candidate run, r28 on f3fe3c6, ended SIGNOFF FAIL on the clock
+slew at TT (81.7 ps on 5 clock pins against 60 ps) and the views, with
+setup, hold, slew and capacitance met, 28.98 mW outside the macros against
+34.56 mW in release 1.1 (-16.2%), an insertion delay of 354.9 ps against
+350 ps and 2,440 hold buffers against at most 2,305. The RTL and the bench
+are those of 1.1. The rest of this paragraph and the targets table are
+release 1.1's.
 
 Release 1.1's RTL is that of 35f3831 and its views are those of run r18. Run r19 rebuilt it as a new user would: one
 uninterrupted `make signoff THREADS=10 signoff_args=--record` in a clean
@@ -54,7 +57,7 @@ its commit.
 | version | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 7b75d1e (the README of a8cfa69 with the CI figure) | r16 on 81754f9, release run on its build | SIGNOFF PASS (30 passed with lock, rebuilt and record). Not accepted: the lane's stage spread was 136.1 ps against 80 ps | first complete block |
-| 1.2 | not released | r26 on c322b65, one `make signoff` from a clean checkout | SIGNOFF FAIL (26 passed; slack, electrical and rebuilt failed) | clock gating of enabled registers in synthesis, hold repair with delay cells, scan order by clock arrival, tree without the builder's padding; corrected since in 2f3f8fd, a956235 and 68d83bd, not yet run |
+| 1.2 | not released | r28 on f3fe3c6, one `make signoff` from a clean checkout (r26 on c322b65 before it) | SIGNOFF FAIL (27 passed; clocks and rebuilt failed; r26: 26 passed, slack, electrical and rebuilt failed) | clock gating of enabled registers in synthesis, hold repair with delay cells after the tree only, scan order by clock arrival, tree without the builder's padding, ECO margins for setup, slew and capacitance, cells without a load removed |
 | 1.1 | 317dd59 (RTL of 35f3831, views of 0259380) | r18 (RTL of 35f3831, flow of 2b602cf), release run on its build; r19, one `make signoff` of 317dd59 from a clean checkout, identical to r18, and the release run on its build | SIGNOFF PASS (r18 release run and r19 release run: 30 passed with lock, rebuilt, rtl and record; r19 in-run: 29 passed). Accepted: every target of the specification met, balance and latency included; the plan's skew target is missed | the lane's alignment shifts by 1 to 8 moved from s4 into s3; every cell of the netlist drives a load (397 cells without one in the final netlist of r16); the flow repairs the lane and barycentric pipelines to a setup floor; `make signoff` builds the views as one of its checks |
 
 The specification accepts the block when it signs off at its targets and the
@@ -73,31 +76,34 @@ same die and pins. [runs/r22_power.rst](runs/r22_power.rst) measured where
 9.85 mW), and 4,334 free-running registers that change on fewer than one
 cycle in twenty.
 
-| target | r18 (release 1.1) | r26 (candidate, c322b65) | source |
+| target | r18 (release 1.1) | r28 (candidate, f3fe3c6) | source |
 |---|---|---|---|
-| power outside the macros, at most 31.10 mW | 34.56 mW: clock 9.61, registers 14.81, logic 10.14 | **28.92 mW**: clock 7.90, registers 11.28, logic 9.74 (tree 7.82, gates 0.08, clock pins 6.60, register data 4.69, logic 9.63, hold buffers 0.10) | sign-off `power`, `scripts/power_breakdown.py` |
-| memory macros (estimate, unchanged) | 46.82 mW | 46.85 mW | sign-off `power` |
-| hold buffers, at most 2,305 | 4,610 | **2,398** (miss by 93) | `scripts/hold_buffers.tcl` |
-| cells below 87,584 | 87,584 | 79,269 | sign-off `size` figures |
-| setup and hold not negative | +8.2 ps SS, +8.8 ps FF | **-3.7 ps SS** (func), +5,597 ps (shift), +5.0 ps FF | sign-off `slack` |
-| stage spreads within 80 ps | lane 40.4, barycentric 23.7 ps | lane 57.7, barycentric 11.1 ps | `scripts/check_balance.tcl` |
+| power outside the macros, at most 31.10 mW | 34.56 mW: clock 9.61, registers 14.81, logic 10.14 | **28.98 mW** (-16.2%): clock 7.93, registers 11.28, logic 9.76 (tree 7.86, gates 0.08, clock pins 6.60, register data 4.68, logic 9.67, hold buffers 0.10); r26: 28.92 mW | sign-off `power`, `scripts/power_breakdown.py` |
+| memory macros (estimate, unchanged) | 46.82 mW (total 81.37 mW) | 46.85 mW (total 75.82 mW) | sign-off `power` |
+| hold buffers, at most 2,305 | 4,610 | **2,440** (miss by 135; r26 2,398) | `scripts/hold_buffers.tcl` |
+| cells below 87,584 | 87,584 | 79,374 | sign-off `placed_cells` |
+| setup and hold not negative | +8.2 ps SS, +8.8 ps FF | +3.8 ps SS (func), +5,623 ps (shift), +7.0 ps FF | sign-off `slack` |
+| stage spreads within 80 ps | lane 40.4, barycentric 23.7 ps | lane 65.1, barycentric 25.9 ps | `scripts/check_balance.tcl` |
 | register fan-out at most 32 | 27 / 22 | 27 / 22 | `scripts/check_fanout.tcl` |
-| insertion delay at most 350 ps | 336.2 ps | 348.8 ps | `scripts/check_clock.tcl` |
-| clock skew (plan 40 ps, pending) | 44.7 ps | 67.3 ps | `scripts/check_clock.tcl` |
-| IR drop under 3% per rail | VDD 1.21%, VSS 1.29% | VDD 1.23%, VSS 1.30% | sign-off `ir` |
+| insertion delay at most 350 ps | 336.2 ps | **354.9 ps** | `scripts/check_clock.tcl` |
+| clock slew at TT, at most 60 ps | 59.25 ps | **81.7 ps** on 5 clock pins | sign-off `clocks` |
+| clock skew (plan 40 ps, pending) | 44.7 ps | 66.7 ps | `scripts/check_clock.tcl` |
+| IR drop under 3% per rail | VDD 1.21%, VSS 1.29% | VDD 1.35%, VSS 1.33% | sign-off `ir` |
 | SLVT at most 35% | 22.9% | 22.2% | `scripts/check_vt.tcl` |
-| no cell without a load | 0 | **43** | `scripts/check_unloaded.tcl` |
-| slew and capacitance | met | **12 pins over 320 ps at SS** | sign-off `electrical` |
-| DRC, LVS | clean, pass | clean, pass | sign-off |
+| no cell without a load | 0 | 0 | `scripts/check_unloaded.tcl` |
+| slew and capacitance | met | met (worst 293.9 ps at SS against 320 ps) | sign-off `electrical` |
+| DRC, LVS | clean, pass | clean, pass; 0 router violations | sign-off |
 | latency, throughput | 11 cycles, 250 per 1,000 | 11 cycles, 250 per 1,000 | sign-off `bench` |
 
-[runs/r26_candidate.rst](runs/r26_candidate.rst) has the whole comparison,
-power by unit and hold buffers by class among it. The flow after r26 repairs
-setup in the ECO with 10 ps of margin, slew and capacitance at global routing
-and in the ECO to 20% under their limits, hold only after the tree and with
-5 ps of margin until the ECO (trial r27: 2,221 hold buffers after its ECO,
-against r26's 2,398; its reroute was not run), and removes cells without a load after
-synthesis. None of these corrections has been through a whole run.
+[runs/r28_candidate.rst](runs/r28_candidate.rst) has the whole comparison
+with r18 and r26, power by unit and hold buffers by class and stage among it.
+r28 corrected r26's misses in setup, slew and capacitance and cells without a
+load. Three misses remain, none of them corrected yet: the tree builder put
+three far registers of edge setup into one leaf cluster about 73 um wide,
+whose clock slew at TT is 81.7 ps; the insertion delay follows the deepest
+gated branch (lane 1's first stages, 354.9 ps); and 1,902 of the 2,440 hold
+buffers now carry 30 ps or more of hold slack, so most were inserted for
+misses that later stages did not keep.
 
 ## Targets and results (release 1.1)
 
@@ -150,7 +156,7 @@ Closed at this commit:
 - the hand-off views of r18's final database (GDS, LEF, SS and FF models, netlist, SPEF, SDC per mode and corner), each with its check passed; the abstract and both models are committed in `views/` and held to the build by sign-off's `rebuilt`.
 
 Open (each with its figure in [signoff/pending](signoff/pending) where it is a target):
-- release 1.2: one uninterrupted `make signoff` of the corrected flow, then its views under `[[rebuilt]]`, `runs/signoff.csv` and the `--release` run; r26 failed on setup (-3.7 ps), slew (12 pins), 43 cells without a load and 2,398 hold buffers (target 2,305);
+- release 1.2: r28, the second candidate, ended SIGNOFF FAIL on the clock slew at TT (81.7 ps against 60 ps on 5 clock pins of one leaf cluster about 73 um wide) and the views, with its insertion delay at 354.9 ps against 350 ps and 2,440 hold buffers against at most 2,305; each needs a flow correction and then one uninterrupted `make signoff`, its views under `[[rebuilt]]`, `runs/signoff.csv` and the `--release` run (runs/r28_candidate.rst); the power target is met (28.98 mW against 31.10 mW);
 - the floorplan check holds the die of release 1.1 and a starting utilization of at most 54%: the netlist of release 1.2 starts at 51.52% on that die, below the plan's 54%, since clock gating dropped the enable multiplexers;
 - the clock skew, 44.7 ps against the plan's 40 ps (r18 and r19; 44.0 ps in r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing; a trim of the routed tree in the timing ECO reached 36.0 ps in trial r21 but took most of the setup and hold margin and was not landed ([runs/r20_clock_trim.rst](runs/r20_clock_trim.rst));
 - CI at 20.3 minutes alone on the machine (1,215 s on 186f92a), 15 s over the 20-minute aim; the flow lane through global placement sets the time;
