@@ -491,6 +491,59 @@ proc remove_builder_delay_buffers {} {
   puts "builder delay buffers removed: $removed"
 }
 
+# the builder can leave a register in a leaf cluster far from the cluster's buffer: in r28 three
+# registers of edge setup at x = 79.7 um sat on a leaf whose BUFx24 stood at x = 135.6 um, beyond the
+# 60 um cluster diameter, and their clock slew at TT was 81.7 ps against 60 ps. A register more than
+# max_um from its leaf buffer (Manhattan, pin to buffer origin) moves to the nearest leaf buffer of the
+# same root net (the same gate or the free tree, so its enable does not change) if that one is at
+# most half as far and drives fewer than max_sinks loads. Moved registers are listed.
+proc regroup_stray_sinks {max_um max_sinks} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $max_um]
+  set families [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$inst getName]  -> root]} {
+      dict lappend families $root $inst
+    }
+  }
+  set moved 0
+  set far 0
+  dict for {root buffers} $families {
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set net [[$buffer findITerm Y] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $buffer || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![string match *DF* [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [pin_centre $iterm] px py
+        set distance [expr {abs($px - $bx) + abs($py - $by)}]
+        if {$distance <= $limit} continue
+        incr far
+        set best ""
+        set best_distance $distance
+        foreach other $buffers {
+          if {$other eq $buffer} continue
+          lassign [$other getLocation] ox oy
+          set d [expr {abs($px - $ox) + abs($py - $oy)}]
+          set loads [expr {[llength [[[$other findITerm Y] getNet] getITerms]] - 1}]
+          if {$d < $best_distance && $loads < $max_sinks} {
+            set best $other
+            set best_distance $d
+          }
+        }
+        if {$best ne "" && 2 * $best_distance <= $distance} {
+          $iterm disconnect
+          $iterm connect [[$best findITerm Y] getNet]
+          puts [format "regrouped %s: %.1f um from %s, now %.1f um from %s" [[$iterm getInst] getName] \
+            [ord::dbu_to_microns $distance] [$buffer getName] [ord::dbu_to_microns $best_distance] [$best getName]]
+          incr moved
+        }
+      }
+    }
+  }
+  puts "registers over $max_um um from their leaf buffer: $far, moved to a nearer leaf of the same root: $moved"
+}
+
 # the builder hangs every gate's clock pin on a leaf of the free tree, at about the latency of a
 # register, and builds the gate's own subtree below it, so that a gated register sits a gate and two or
 # three buffer levels below the free registers: in trial r24 the latest gated registers reached 368 to

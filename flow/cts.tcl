@@ -24,6 +24,7 @@ detailed_placement
 set memory_clock_pins [take_memory_clock_pins]
 build_clock_trees
 remove_builder_delay_buffers
+regroup_stray_sinks 45 32
 buffer_clock_port
 
 # propagated clocks

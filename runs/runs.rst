@@ -311,6 +311,16 @@ apply from global and detailed routing on.
      - 0 router violations; deck clean
      - 11,746 cell area after fill (56.49%)
      - :doc:`r28_candidate`
+   * - r29
+     - f3fe3c6 with the leaf regrouping of the tree stage (trial)
+     - tree stage on r28's placed database, 10 threads; the report write failed after the timing, no database saved
+     - +0.2 at SS after the tree (flow)
+     - 0
+     - +4.8 at FF after the tree (flow)
+     -
+     -
+     - not measured
+     - :doc:`r29_leaf_regroup`
 
 ``signoff.csv`` holds the figures of the whole run r18 after its ECO, as written by
 ``signoff run --record``; r19 wrote the same file again.
