@@ -774,6 +774,13 @@ shallower branches with delay buffers from its own estimate of each subtree;
 with the gates that synthesis adds, that padding put small gates' registers
 latest (393 ps in trial r24), so ``remove_builder_delay_buffers`` takes every
 such buffer out again and ``balance_clock_tree`` pads on timed arrivals.
+The builder can also leave a register in a leaf cluster far from its buffer:
+in r28 three registers of edge setup lay 69 to 71 um from theirs, and their
+clock slew at TT was 81.7 ps against 60 ps. ``regroup_stray_sinks 45 32``
+moves each register more than 45 um from its leaf buffer to the nearest leaf
+buffer of the same root net, if that one is at most half as far and drives
+fewer than 32 loads; in trial r29 on r28's placement it moved exactly those
+three (runs/r29_leaf_regroup.rst). No whole run has measured it yet.
 
 The eight fakeram clock pins are disconnected before the tree is built. After
 it, ``::clock_tree_built`` is set and the constraints of every scene are read again.
