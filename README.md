@@ -139,7 +139,7 @@ and are not yet covered, and no whole run has measured it.
 | power | | 81.4 mW at TT in the workload, 46.8 mW of it in the macros (estimate, conservative by about 25 mW, see doc/floorplan.rst), 9.6 mW in the clock network (r18) | sign-off `power` |
 | cells without a load | every cell serves the function | 0 in the final database (r18; 397 in r16) | `scripts/check_unloaded.tcl` |
 | hold buffers | | 407 at placement, 3,793 at the tree, 207 at global route and 203 in the ECO, counted in each stage's database (the ECO's log line gives 34); 4,610 in the final database, every one a BUFx2 (r18, runs/r22_power.rst) | flow logs, `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | 17.3 minutes (1,037 s, 7 passed) on f3fe3c6, the flow of release 1.2's candidate r28, at 4 + 6 threads in a fresh clone with an empty HOME, beside trial r29; 22.3 minutes (1,336 s, 7 passed) on 2851249, the flow of release 1.2, at 4 + 6 threads beside trial r27, in a fresh clone with an empty HOME; 20.3 minutes (1,215 s, 7 passed) by `.ci/run` with an empty HOME in a fresh clone of 186f92a, alone on the machine at the default 6 + 8 threads, where the flow lane took 1,152 s and the mutants 823 s; 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
+| CI | about 20 minutes | 17.4 minutes (1,041 s, 7 passed) on fadfe7c, with the tree stage's regrouping, at the default 6 + 8 threads alone on the machine in a fresh clone with an empty HOME; 17.3 minutes (1,037 s, 7 passed) on f3fe3c6, the flow of release 1.2's candidate r28, at 4 + 6 threads in a fresh clone with an empty HOME, beside trial r29; 22.3 minutes (1,336 s, 7 passed) on 2851249, the flow of release 1.2, at 4 + 6 threads beside trial r27, in a fresh clone with an empty HOME; 20.3 minutes (1,215 s, 7 passed) by `.ci/run` with an empty HOME in a fresh clone of 186f92a, alone on the machine at the default 6 + 8 threads, where the flow lane took 1,152 s and the mutants 823 s; 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -164,7 +164,7 @@ Open (each with its figure in [signoff/pending](signoff/pending) where it is a t
 - release 1.2: r28, the second candidate, ended SIGNOFF FAIL on the clock slew at TT (81.7 ps against 60 ps on 5 clock pins of one leaf cluster about 73 um wide) and the views, with its insertion delay at 354.9 ps against 350 ps and 2,440 hold buffers against at most 2,305; each needs a flow correction and then one uninterrupted `make signoff`, its views under `[[rebuilt]]`, `runs/signoff.csv` and the `--release` run (runs/r28_candidate.rst); the power target is met (28.98 mW against 31.10 mW);
 - the floorplan check holds the die of release 1.1 and a starting utilization of at most 54%: the netlist of release 1.2 starts at 51.52% on that die, below the plan's 54%, since clock gating dropped the enable multiplexers;
 - the clock skew, 44.7 ps against the plan's 40 ps (r18 and r19; 44.0 ps in r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing; a trim of the routed tree in the timing ECO reached 36.0 ps in trial r21 but took most of the setup and hold margin and was not landed ([runs/r20_clock_trim.rst](runs/r20_clock_trim.rst));
-- CI: 17.3 minutes (1,037 s) on f3fe3c6 at 4 + 6 threads beside a trial, within the 20-minute aim; 20.3 minutes (1,215 s) alone on 186f92a at the default threads, 15 s over it; the flow lane through global placement sets the time;
+- CI: 17.4 minutes (1,041 s) on fadfe7c alone at the default 6 + 8 threads and 17.3 minutes (1,037 s) on f3fe3c6 at 4 + 6 threads beside a trial, within the 20-minute aim; 20.3 minutes (1,215 s) alone on 186f92a at the default threads, 15 s over it; the flow lane through global placement sets the time;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
 ## Tools
