@@ -496,8 +496,8 @@ proc remove_builder_delay_buffers {} {
 # 60 um cluster diameter, and their clock slew at TT was 81.7 ps against 60 ps. A register more than
 # max_um from its leaf buffer (Manhattan, pin to buffer origin) moves to the nearest leaf buffer of the
 # same root net (the same gate or the free tree, so its enable does not change) if that one is at
-# most half as far and drives fewer than max_sinks loads. Moved registers are listed.
-proc regroup_stray_sinks {max_um max_sinks} {
+# most ratio times as far and drives fewer than max_sinks loads. Moved registers are listed.
+proc regroup_stray_sinks {max_um max_sinks {ratio 0.5}} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $max_um]
   set families [dict create]
@@ -531,7 +531,7 @@ proc regroup_stray_sinks {max_um max_sinks} {
             set best_distance $d
           }
         }
-        if {$best ne "" && 2 * $best_distance <= $distance} {
+        if {$best ne "" && $best_distance <= $ratio * $distance} {
           $iterm disconnect
           $iterm connect [[$best findITerm Y] getNet]
           puts [format "regrouped %s: %.1f um from %s, now %.1f um from %s" [[$iterm getInst] getName] \

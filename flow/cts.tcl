@@ -24,7 +24,10 @@ detailed_placement
 set memory_clock_pins [take_memory_clock_pins]
 build_clock_trees
 remove_builder_delay_buffers
-regroup_stray_sinks 45 32
+# in r28 two more registers of a free leaf, about 37 um from its buffer, reached 62.3 ps of clock slew
+# at TT after routing, so registers beyond 30 um move where a leaf of the same root is within 0.6 of
+# their distance
+regroup_stray_sinks 30 32 0.6
 buffer_clock_port
 
 # propagated clocks

@@ -51,6 +51,9 @@ tighten_stage_setup
 source flow/hold_margin.tcl
 widen_scan_input_hold 15
 repair_timing -setup -setup_margin 10
+# hold buffers that the routed parasitics leave 20 ps or more to spare go before the hold repair: 10 ps
+# over its margin, and the nets they joined are routed again below
+set merged_nets [remove_spare_hold_buffers 20 10]
 repair_hold 10
 
 # legalization
@@ -101,6 +104,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $merged_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $name $net
   }
 }
 puts "cells new, resized or moved: [llength $changed]"

@@ -29,6 +29,10 @@ source flow/hold_margin.tcl
 widen_scan_input_hold 15
 repair_electrical 20
 repair_timing -setup -setup_margin 0 -repair_tns 100
+# hold buffers of the tree stage that this routing leaves 25 ps or more to spare go: the hold margin
+# here is 5 ps, and the ECO's reroute moved short paths by up to 17 ps from the estimates of the stage
+# before it (run r14, flow/hold_margin.tcl)
+remove_spare_hold_buffers 25 10
 # 5 ps of hold margin, as in the tree stage (flow/cts.tcl)
 repair_hold 5
 detailed_placement

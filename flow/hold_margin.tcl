@@ -82,3 +82,47 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $cells
 }
+
+# removal of hold buffers that later stages left with slack to spare
+# In r28 the final database held 2,440 hold buffers, of which 1,902 had 30 ps or more of hold slack in
+# their worst scene (runs/r28_candidate.rst): the tree stage repairs on placement estimates, and routing
+# then adds delay to the short paths. A hold buffer goes when the worst hold slack through its output,
+# over all scenes of the session, less its own delay (the earlier of the rise and fall arrivals at its
+# output less that at its input), leaves at least keep ps, and the worst setup slack at the pin that
+# drives it is at least setup_keep ps, since that pin takes the buffer's loads. Buffers are visited in
+# order of falling slack and timed again after every removal, so a chain loses only what its path can
+# spare. The sessions' own uncertainties (flow/stage_margin.tcl, widen_scan_input_hold) stay in force.
+proc remove_spare_hold_buffers {keep setup_keep} {
+  set block [ord::get_db_block]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} continue
+    if {![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} continue
+    set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack < $keep} continue
+    lappend candidates [list $slack [$inst getName]]
+  }
+  set removed 0
+  set nets {}
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    set name [lindex $candidate 1]
+    set inst [$block findInst $name]
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set slack [get_property $output slack_min]
+    if {$slack eq "" || $slack eq "INF"} continue
+    set delay [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                         [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    if {$slack - $delay < $keep} continue
+    set in_net [[$inst findITerm A] getNet]
+    set driver [$in_net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set setup [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+    if {$setup eq "" || $setup < $setup_keep} continue
+    lappend nets [$in_net getName] [[[$inst findITerm Y] getNet] getName]
+    remove_buffers [get_cells $name]
+    incr removed
+  }
+  puts "hold buffers with slack to spare: [llength $candidates] over $keep ps, $removed removed"
+  return [lsort -unique $nets]
+}
