@@ -119,8 +119,30 @@ proc remove_spare_hold_buffers {keep setup_keep} {
     if {$driver eq "NULL"} continue
     set setup [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
     if {$setup eq "" || $setup < $setup_keep} continue
-    lappend nets [$in_net getName] [[[$inst findITerm Y] getNet] getName]
-    remove_buffers [get_cells $name]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]] > 0} continue
+    lappend nets [$in_net getName] [$out_net getName]
+    # the buffer goes by database edits, its loads joining its input net, after both nets lose their
+    # wires: remove_buffers inside the ECO's incremental global route stopped r31 with GRT-0703 (no
+    # routing segment at a pin) at its fourth removal, and again in trial r31e1 with both wires
+    # destroyed first; these edits ran through in trial r31e2, both on r31's routed database
+    foreach net [list $in_net $out_net] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbNet_destroy $out_net
     incr removed
   }
   puts "hold buffers with slack to spare: [llength $candidates] over $keep ps, $removed removed"
