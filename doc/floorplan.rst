@@ -776,11 +776,14 @@ latest (393 ps in trial r24), so ``remove_builder_delay_buffers`` takes every
 such buffer out again and ``balance_clock_tree`` pads on timed arrivals.
 The builder can also leave a register in a leaf cluster far from its buffer:
 in r28 three registers of edge setup lay 69 to 71 um from theirs, and their
-clock slew at TT was 81.7 ps against 60 ps. ``regroup_stray_sinks 45 32``
-moves each register more than 45 um from its leaf buffer to the nearest leaf
-buffer of the same root net, if that one is at most half as far and drives
-fewer than 32 loads; in trial r29 on r28's placement it moved exactly those
-three (runs/r29_leaf_regroup.rst). No whole run has measured it yet.
+clock slew at TT was 81.7 ps against 60 ps, and two free-leaf registers about
+37 um from their buffer reached 62.3 ps. ``regroup_stray_sinks 30 32 0.6``
+moves each register more than 30 um from its leaf buffer to the nearest leaf
+buffer of the same root net, if that one is at most 0.6 of the distance away
+and drives fewer than 32 loads. In r31 it moved 16 of 18 such registers, all
+five of r28's among them, and on r31's routed database the worst clock slew
+at TT read 48.8 ps by the short script of runs/r31_candidate.rst (not by
+sign-off; r31 stopped in the ECO).
 
 The eight fakeram clock pins are disconnected before the tree is built. After
 it, ``::clock_tree_built`` is set and the constraints of every scene are read again.
@@ -834,7 +837,17 @@ database. ``flow/eco.tcl`` then reads the routed database with that SPEF in
 each scene and repairs slew and capacitance to 20% under their limits, then
 setup with 10 ps of margin, then hold with 10 ps of margin (25 ps at the
 first flop of each chain), inside an incremental
-global route. Only new and resized cells may move in
+global route. Before the hold repair, ``remove_spare_hold_buffers``
+(``flow/hold_margin.tcl``) takes out each hold buffer whose worst hold slack
+over the four scenes, less its own delay, still leaves 20 ps, where the pin
+that drives it keeps 10 ps of setup slack; the buffers are visited from the
+most slack down and timed again after each removal. The global routing stage
+does the same with 25 ps before its own hold repair. The removal edits the
+database (the loads join the buffer's input net) after both nets lose their
+wires: the resizer's ``remove_buffers`` stopped r31's ECO with GRT-0703. In
+r31 the global routing stage removed 30 of the 1,311 buffers that had 25 ps
+or more, and trial r31e2 removed 22 of 1,505 in the ECO; most buffers with
+slack to spare owe it to their own delay of about 34 ps at FF. Only new and resized cells may move in
 legalization, and new cells keep one site free on each side. Every net of a
 new, resized or moved cell loses its wires, and the stage writes
 ``5_3_eco_placed.odb``. ``flow/eco_route.sh`` then runs the detailed router in

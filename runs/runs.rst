@@ -321,6 +321,46 @@ apply from global and detailed routing on.
      -
      - not measured
      - :doc:`r29_leaf_regroup`
+   * - r30
+     - ead3531 (hold buffer removal, regrouping from 30 um; trial)
+     - synthesis to global routing; placement at 10 threads, the tree and global routing at 5 beside r31
+     - +0.1 at SS after global routing (flow estimate)
+     - 0
+     - +2.1 at FF after the tree (flow)
+     - 0
+     -
+     - not measured
+     - :doc:`r30_hold_removal`
+   * - r31
+     - ead3531, clean checkout (release 1.2 candidate)
+     - ``make signoff`` at 10 threads; stopped in the ECO at 21:32 with GRT-0703 in the hold buffer removal, no sign-off
+     - +2.0 at SS after detailed routing (extracted, flow)
+     - 0
+     - -3.9 at FF after detailed routing (extracted, flow)
+     - 0
+     - 0 router violations
+     - not measured
+     - :doc:`r31_candidate`
+   * - r31e1
+     - ead3531 with the removed buffers' wires destroyed first (trial)
+     - ECO on r31's routed database, 7 threads; stopped with GRT-0703 as r31
+     -
+     -
+     -
+     -
+     -
+     - not measured
+     - :doc:`r31_candidate`
+   * - r31g
+     - dfdd119 (removal by database edits; trial)
+     - global routing stage on r31's tree database, 4 threads
+     - +0.1 at SS after its repair (flow estimate)
+     - 0
+     -
+     - 0
+     -
+     - not measured
+     - :doc:`r31_candidate`
 
 ``signoff.csv`` holds the figures of the whole run r18 after its ECO, as written by
 ``signoff run --record``; r19 wrote the same file again.

@@ -20,12 +20,15 @@ straps.
 holds its models. Release 1.2, power recovery outside the memories with
 every target of 1.1 held, is in progress and **not signed off**: this
 checkout's flow differs from 1.1's (see [Release 1.2](#release-12-in-progress)).
-Its second candidate run, r28 on f3fe3c6, ended SIGNOFF FAIL on the clock
-slew at TT (81.7 ps on 5 clock pins against 60 ps) and the views, with
-setup, hold, slew and capacitance met, 28.98 mW outside the macros against
-34.56 mW in release 1.1 (-16.2%), an insertion delay of 354.9 ps against
-350 ps and 2,440 hold buffers against at most 2,305. The RTL and the bench
-are those of 1.1. The rest of this paragraph and the targets table are
+Its third candidate run, r31 on ead3531, stopped in the
+timing ECO with a global-route error in the new removal of spare hold
+buffers, so it has no sign-off; the removal was corrected (dfdd119) and
+tried on r31's routed database (trial r31e2). On r31's routed database the
+insertion delay is 346.3 ps against 350 ps and the worst clock slew at TT
+48.8 ps against 60 ps, the two misses of the second candidate r28 (354.9 ps
+and 81.7 ps), which ended SIGNOFF FAIL with 28.98 mW outside the macros
+against 34.56 mW in release 1.1 (-16.2%) and 2,440 hold buffers against at
+most 2,305. The RTL and the bench are those of 1.1. The rest of this paragraph and the targets table are
 release 1.1's.
 
 Release 1.1's RTL is that of 35f3831 and its views are those of run r18. Run r19 rebuilt it as a new user would: one
@@ -57,7 +60,7 @@ its commit.
 | version | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 7b75d1e (the README of a8cfa69 with the CI figure) | r16 on 81754f9, release run on its build | SIGNOFF PASS (30 passed with lock, rebuilt and record). Not accepted: the lane's stage spread was 136.1 ps against 80 ps | first complete block |
-| 1.2 | not released | r28 on f3fe3c6, one `make signoff` from a clean checkout (r26 on c322b65 before it) | SIGNOFF FAIL (27 passed; clocks and rebuilt failed; r26: 26 passed, slack, electrical and rebuilt failed) | clock gating of enabled registers in synthesis, hold repair with delay cells after the tree only, scan order by clock arrival, tree without the builder's padding, ECO margins for setup, slew and capacitance, cells without a load removed |
+| 1.2 | not released | r31 on ead3531, one `make signoff` from a clean checkout, stopped in the ECO; r28 on f3fe3c6 and r26 on c322b65 before it | r31: no verdict (stopped in the ECO); r28: SIGNOFF FAIL (27 passed; clocks and rebuilt failed); r26: SIGNOFF FAIL (26 passed; slack, electrical and rebuilt failed) | clock gating of enabled registers in synthesis, hold repair with delay cells after the tree only, scan order by clock arrival, tree without the builder's padding, ECO margins for setup, slew and capacitance, cells without a load removed, stray registers regrouped to a nearer leaf, hold buffers with slack to spare removed before the hold repairs of global routing and the ECO |
 | 1.1 | 317dd59 (RTL of 35f3831, views of 0259380) | r18 (RTL of 35f3831, flow of 2b602cf), release run on its build; r19, one `make signoff` of 317dd59 from a clean checkout, identical to r18, and the release run on its build | SIGNOFF PASS (r18 release run and r19 release run: 30 passed with lock, rebuilt, rtl and record; r19 in-run: 29 passed). Accepted: every target of the specification met, balance and latency included; the plan's skew target is missed | the lane's alignment shifts by 1 to 8 moved from s4 into s3; every cell of the netlist drives a load (397 cells without one in the final netlist of r16); the flow repairs the lane and barycentric pipelines to a setup floor; `make signoff` builds the views as one of its checks |
 
 The specification accepts the block when it signs off at its targets and the
@@ -98,17 +101,21 @@ cycle in twenty.
 [runs/r28_candidate.rst](runs/r28_candidate.rst) has the whole comparison
 with r18 and r26, power by unit and hold buffers by class and stage among it.
 r28 corrected r26's misses in setup, slew and capacitance and cells without a
-load. Three misses remain: the tree builder put
-three far registers of edge setup into one leaf cluster about 73 um wide,
-whose clock slew at TT is 81.7 ps; the insertion delay follows the deepest
-gated branch (lane 1's first stages, 354.9 ps); and 1,902 of the 2,440 hold
-buffers now carry 30 ps or more of hold slack, so most were inserted for
-misses that later stages did not keep. The tree stage now moves such stray
-registers to a nearer leaf of the same root (trial r29 on r28's placement,
-[runs/r29_leaf_regroup.rst](runs/r29_leaf_regroup.rst): the three moved, the
-latest register 360.4 ps after balancing against 366.9 ps, estimated); two
-free-leaf pins at 62.3 ps after routing lie closer than its 45 um threshold
-and are not yet covered, and no whole run has measured it.
+load, and left three: a leaf cluster about 73 um wide whose clock slew at TT
+was 81.7 ps, an insertion delay of 354.9 ps, and 2,440 hold buffers, 1,902 of
+them with 30 ps or more of hold slack. The tree stage now moves registers more
+than 30 um from their leaf buffer to a nearer leaf of the same root, and the
+global routing stage and the ECO remove hold buffers whose slack, less their
+own delay, keeps 25 and 20 ps. The third candidate r31 (ead3531,
+[runs/r31_candidate.rst](runs/r31_candidate.rst)) regrouped 16 registers,
+reached 346.3 ps of insertion delay after detailed routing, and read 48.8 ps
+of clock slew at TT there by the short script of that record (not by
+sign-off); it had 1,667 hold buffers after global routing (r28: 1,840), and
+stopped in the ECO when the resizer's `remove_buffers` met GRT-0703. The
+removal now edits the database (dfdd119): trial r31e2 ran r31's ECO with it.
+Trial r30 ([runs/r30_hold_removal.rst](runs/r30_hold_removal.rst)) ran the
+same flow to global routing beside r31: of 1,311 hold buffers with 25 ps or
+more of slack only 30 could go, since most owe their slack to their own delay.
 
 ## Targets and results (release 1.1)
 
@@ -161,7 +168,7 @@ Closed at this commit:
 - the hand-off views of r18's final database (GDS, LEF, SS and FF models, netlist, SPEF, SDC per mode and corner), each with its check passed; the abstract and both models are committed in `views/` and held to the build by sign-off's `rebuilt`.
 
 Open (each with its figure in [signoff/pending](signoff/pending) where it is a target):
-- release 1.2: r28, the second candidate, ended SIGNOFF FAIL on the clock slew at TT (81.7 ps against 60 ps on 5 clock pins of one leaf cluster about 73 um wide) and the views, with its insertion delay at 354.9 ps against 350 ps and 2,440 hold buffers against at most 2,305; each needs a flow correction and then one uninterrupted `make signoff`, its views under `[[rebuilt]]`, `runs/signoff.csv` and the `--release` run (runs/r28_candidate.rst); the power target is met (28.98 mW against 31.10 mW);
+- release 1.2: no candidate has signed off. r28 ended SIGNOFF FAIL on the clock slew at TT (81.7 ps against 60 ps) and the views, with an insertion delay of 354.9 ps against 350 ps and 2,440 hold buffers against at most 2,305 (runs/r28_candidate.rst); r31, with the corrections for all three, stopped in the ECO (runs/r31_candidate.rst), and the corrected removal has run only in trials on r31's databases. Next: one uninterrupted `make signoff` of this flow, its views under `[[rebuilt]]`, `runs/signoff.csv` and the `--release` run. The power target is met in r28 (28.98 mW against 31.10 mW);
 - the floorplan check holds the die of release 1.1 and a starting utilization of at most 54%: the netlist of release 1.2 starts at 51.52% on that die, below the plan's 54%, since clock gating dropped the enable multiplexers;
 - the clock skew, 44.7 ps against the plan's 40 ps (r18 and r19; 44.0 ps in r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing; a trim of the routed tree in the timing ECO reached 36.0 ps in trial r21 but took most of the setup and hold margin and was not landed ([runs/r20_clock_trim.rst](runs/r20_clock_trim.rst));
 - CI: 17.4 minutes (1,041 s) on fadfe7c alone at the default 6 + 8 threads and 17.3 minutes (1,037 s) on f3fe3c6 at 4 + 6 threads beside a trial, within the 20-minute aim; 20.3 minutes (1,215 s) alone on 186f92a at the default threads, 15 s over it; the flow lane through global placement sets the time;
