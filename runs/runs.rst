@@ -351,6 +351,26 @@ apply from global and detailed routing on.
      -
      - not measured
      - :doc:`r31_candidate`
+   * - r31e2
+     - dfdd119's removal by database edits on ead3531 (trial)
+     - ECO on r31's routed database, 7 threads; continued as r32
+     - +10.1 at SS after the ECO's setup repair (flow estimate)
+     - 0
+     - +10.0 at FF after its hold repair (flow estimate)
+     -
+     -
+     - not measured
+     - :doc:`r31_candidate`
+   * - r32
+     - r31's layout to the detailed route, r31e2's ECO (trial)
+     - ECO route at 14 threads, final, GDS; sign-off with ``--only`` slack, clocks, electrical, power and ir: 5 of 5 passed (SIGNOFF PARTIAL)
+     - +1.5 at SS after the ECO (sign-off)
+     - 0
+     - +6.1 at FF after the ECO (sign-off)
+     - 0
+     - 0 router violations; deck not run
+     - not measured
+     - :doc:`r32_eco_trial`
    * - r31g
      - dfdd119 (removal by database edits; trial)
      - global routing stage on r31's tree database, 4 threads

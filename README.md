@@ -22,13 +22,16 @@ every target of 1.1 held, is in progress and **not signed off**: this
 checkout's flow differs from 1.1's (see [Release 1.2](#release-12-in-progress)).
 Its third candidate run, r31 on ead3531, stopped in the
 timing ECO with a global-route error in the new removal of spare hold
-buffers, so it has no sign-off; the removal was corrected (dfdd119) and
-tried on r31's routed database (trial r31e2). On r31's routed database the
-insertion delay is 346.3 ps against 350 ps and the worst clock slew at TT
-48.8 ps against 60 ps, the two misses of the second candidate r28 (354.9 ps
-and 81.7 ps), which ended SIGNOFF FAIL with 28.98 mW outside the macros
-against 34.56 mW in release 1.1 (-16.2%) and 2,440 hold buffers against at
-most 2,305. The RTL and the bench are those of 1.1. The rest of this paragraph and the targets table are
+buffers, so it has no verdict. The removal was corrected (dfdd119), and
+trial r32 finished r31's layout with it: five checks of sign-off run with
+`--only` (slack, clocks, electrical, power, ir) all passed, with 28.94 mW
+outside the macros against 34.56 mW in release 1.1 (-16.3%), setup +1.5 ps
+at SS, hold +6.1 ps at FF, clock slew at TT 46.9 ps, 2,148 hold buffers and an
+insertion delay of 346.0 ps ([runs/r32_eco_trial.rst](runs/r32_eco_trial.rst)).
+A trial is not a release: release 1.2 still needs one uninterrupted
+`make signoff` of this flow and the `--release` run. The second candidate
+r28 ended SIGNOFF FAIL on the clock slew at TT (81.7 ps). The RTL and the
+bench are those of 1.1. The rest of this paragraph and the targets table are
 release 1.1's.
 
 Release 1.1's RTL is that of 35f3831 and its views are those of run r18. Run r19 rebuilt it as a new user would: one
@@ -79,24 +82,24 @@ same die and pins. [runs/r22_power.rst](runs/r22_power.rst) measured where
 9.85 mW), and 4,334 free-running registers that change on fewer than one
 cycle in twenty.
 
-| target | r18 (release 1.1) | r28 (candidate, f3fe3c6) | source |
-|---|---|---|---|
-| power outside the macros, at most 31.10 mW | 34.56 mW: clock 9.61, registers 14.81, logic 10.14 | **28.98 mW** (-16.2%): clock 7.93, registers 11.28, logic 9.76 (tree 7.86, gates 0.08, clock pins 6.60, register data 4.68, logic 9.67, hold buffers 0.10); r26: 28.92 mW | sign-off `power`, `scripts/power_breakdown.py` |
-| memory macros (estimate, unchanged) | 46.82 mW (total 81.37 mW) | 46.85 mW (total 75.82 mW) | sign-off `power` |
-| hold buffers, at most 2,305 | 4,610 | **2,440** (miss by 135; r26 2,398) | `scripts/hold_buffers.tcl` |
-| cells below 87,584 | 87,584 | 79,374 | sign-off `placed_cells` |
-| setup and hold not negative | +8.2 ps SS, +8.8 ps FF | +3.8 ps SS (func), +5,623 ps (shift), +7.0 ps FF | sign-off `slack` |
-| stage spreads within 80 ps | lane 40.4, barycentric 23.7 ps | lane 65.1, barycentric 25.9 ps | `scripts/check_balance.tcl` |
-| register fan-out at most 32 | 27 / 22 | 27 / 22 | `scripts/check_fanout.tcl` |
-| insertion delay at most 350 ps | 336.2 ps | **354.9 ps** | `scripts/check_clock.tcl` |
-| clock slew at TT, at most 60 ps | 59.25 ps | **81.7 ps** on 5 clock pins | sign-off `clocks` |
-| clock skew (plan 40 ps, pending) | 44.7 ps | 66.7 ps | `scripts/check_clock.tcl` |
-| IR drop under 3% per rail | VDD 1.21%, VSS 1.29% | VDD 1.35%, VSS 1.33% | sign-off `ir` |
-| SLVT at most 35% | 22.9% | 22.2% | `scripts/check_vt.tcl` |
-| no cell without a load | 0 | 0 | `scripts/check_unloaded.tcl` |
-| slew and capacitance | met | met (worst 293.9 ps at SS against 320 ps) | sign-off `electrical` |
-| DRC, LVS | clean, pass | clean, pass; 0 router violations | sign-off |
-| latency, throughput | 11 cycles, 250 per 1,000 | 11 cycles, 250 per 1,000 | sign-off `bench` |
+| target | r18 (release 1.1) | r28 (candidate, f3fe3c6) | r32 (trial on r31's layout, partial sign-off) | source |
+|---|---|---| --- |---|
+| power outside the macros, at most 31.10 mW | 34.56 mW: clock 9.61, registers 14.81, logic 10.14 | **28.98 mW** (-16.2%): clock 7.93, registers 11.28, logic 9.76 (tree 7.86, gates 0.08, clock pins 6.60, register data 4.68, logic 9.67, hold buffers 0.10); r26: 28.92 mW | **28.94 mW** (-16.3%): clock 7.88, registers 11.29, logic 9.77 (tree 7.80, gates 0.08, clock pins 6.60, register data 4.70, logic 9.67, hold buffers 0.10) | sign-off `power`, `scripts/power_breakdown.py` |
+| memory macros (estimate, unchanged) | 46.82 mW (total 81.37 mW) | 46.85 mW (total 75.82 mW) | 46.85 mW (total 75.78 mW) | sign-off `power` |
+| hold buffers, at most 2,305 | 4,610 | **2,440** (miss by 135; r26 2,398) | **2,148** | `scripts/hold_buffers.tcl` |
+| cells below 87,584 | 87,584 | 79,374 | not measured | sign-off `placed_cells` |
+| setup and hold not negative | +8.2 ps SS, +8.8 ps FF | +3.8 ps SS (func), +5,623 ps (shift), +7.0 ps FF | +1.5 ps SS (func), +5,621 ps (shift), +6.1 ps FF | sign-off `slack` |
+| stage spreads within 80 ps | lane 40.4, barycentric 23.7 ps | lane 65.1, barycentric 25.9 ps | not measured | `scripts/check_balance.tcl` |
+| register fan-out at most 32 | 27 / 22 | 27 / 22 | not measured | `scripts/check_fanout.tcl` |
+| insertion delay at most 350 ps | 336.2 ps | **354.9 ps** | **346.0 ps** | `scripts/check_clock.tcl` |
+| clock slew at TT, at most 60 ps | 59.25 ps | **81.7 ps** on 5 clock pins | **46.9 ps**, 0 pins over | sign-off `clocks` |
+| clock skew (plan 40 ps, pending) | 44.7 ps | 66.7 ps | 59.9 ps (sign-off `clock_skew` 53.3 ps) | `scripts/check_clock.tcl` |
+| IR drop under 3% per rail | VDD 1.21%, VSS 1.29% | VDD 1.35%, VSS 1.33% | VDD 1.30%, VSS 1.33% | sign-off `ir` |
+| SLVT at most 35% | 22.9% | 22.2% | not measured | `scripts/check_vt.tcl` |
+| no cell without a load | 0 | 0 | not measured | `scripts/check_unloaded.tcl` |
+| slew and capacitance | met | met (worst 293.9 ps at SS against 320 ps) | met (worst 289.5 ps at SS) | sign-off `electrical` |
+| DRC, LVS | clean, pass | clean, pass; 0 router violations | not run; 0 router violations | sign-off |
+| latency, throughput | 11 cycles, 250 per 1,000 | 11 cycles, 250 per 1,000 | not run | sign-off `bench` |
 
 [runs/r28_candidate.rst](runs/r28_candidate.rst) has the whole comparison
 with r18 and r26, power by unit and hold buffers by class and stage among it.
@@ -112,7 +115,12 @@ reached 346.3 ps of insertion delay after detailed routing, and read 48.8 ps
 of clock slew at TT there by the short script of that record (not by
 sign-off); it had 1,667 hold buffers after global routing (r28: 1,840), and
 stopped in the ECO when the resizer's `remove_buffers` met GRT-0703. The
-removal now edits the database (dfdd119): trial r31e2 ran r31's ECO with it.
+removal now edits the database (dfdd119), and trial r32 finished r31's layout
+with it, with the figures in the r32 column above: every target that it
+measured is met, the setup slack at SS by only 1.5 ps. The removal took
+out 52 buffers in all (30 at global routing, 22 in the ECO); most of the drop
+from r28's 2,440 to 2,148 came with the tree stage (1,588 buffers against
+1,736) and a smaller ECO repair, whose causes were not traced.
 Trial r30 ([runs/r30_hold_removal.rst](runs/r30_hold_removal.rst)) ran the
 same flow to global routing beside r31: of 1,311 hold buffers with 25 ps or
 more of slack only 30 could go, since most owe their slack to their own delay.
@@ -168,7 +176,7 @@ Closed at this commit:
 - the hand-off views of r18's final database (GDS, LEF, SS and FF models, netlist, SPEF, SDC per mode and corner), each with its check passed; the abstract and both models are committed in `views/` and held to the build by sign-off's `rebuilt`.
 
 Open (each with its figure in [signoff/pending](signoff/pending) where it is a target):
-- release 1.2: no candidate has signed off. r28 ended SIGNOFF FAIL on the clock slew at TT (81.7 ps against 60 ps) and the views, with an insertion delay of 354.9 ps against 350 ps and 2,440 hold buffers against at most 2,305 (runs/r28_candidate.rst); r31, with the corrections for all three, stopped in the ECO (runs/r31_candidate.rst), and the corrected removal has run only in trials on r31's databases. Next: one uninterrupted `make signoff` of this flow, its views under `[[rebuilt]]`, `runs/signoff.csv` and the `--release` run. The power target is met in r28 (28.98 mW against 31.10 mW);
+- release 1.2: no candidate has signed off. r28 ended SIGNOFF FAIL on the clock slew at TT (81.7 ps against 60 ps) and the views, with an insertion delay of 354.9 ps against 350 ps and 2,440 hold buffers against at most 2,305 (runs/r28_candidate.rst); r31, with the corrections for all three, stopped in the ECO (runs/r31_candidate.rst), and the corrected removal has run only in trials on r31's databases (r32: slack, clocks, electrical, power and ir passed with `--only`, 2,148 hold buffers, insertion delay 346.0 ps, setup +1.5 ps at SS). Next: one uninterrupted `make signoff` of this flow, its views under `[[rebuilt]]`, `runs/signoff.csv` and the `--release` run. The power target is met in r28 (28.98 mW against 31.10 mW);
 - the floorplan check holds the die of release 1.1 and a starting utilization of at most 54%: the netlist of release 1.2 starts at 51.52% on that die, below the plan's 54%, since clock gating dropped the enable multiplexers;
 - the clock skew, 44.7 ps against the plan's 40 ps (r18 and r19; 44.0 ps in r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing; a trim of the routed tree in the timing ECO reached 36.0 ps in trial r21 but took most of the setup and hold margin and was not landed ([runs/r20_clock_trim.rst](runs/r20_clock_trim.rst));
 - CI: 17.4 minutes (1,041 s) on fadfe7c alone at the default 6 + 8 threads and 17.3 minutes (1,037 s) on f3fe3c6 at 4 + 6 threads beside a trial, within the 20-minute aim; 20.3 minutes (1,215 s) alone on 186f92a at the default threads, 15 s over it; the flow lane through global placement sets the time;
