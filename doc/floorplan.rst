@@ -781,9 +781,9 @@ clock slew at TT was 81.7 ps against 60 ps, and two free-leaf registers about
 moves each register more than 30 um from its leaf buffer to the nearest leaf
 buffer of the same root net, if that one is at most 0.6 of the distance away
 and drives fewer than 32 loads. In r31 it moved 16 of 18 such registers, all
-five of r28's among them, and on r31's routed database the worst clock slew
-at TT read 48.8 ps by the short script of runs/r31_candidate.rst (not by
-sign-off; r31 stopped in the ECO).
+five of r28's among them. r31 stopped in the ECO; trial r32 finished its
+layout, and sign-off's ``clocks`` check read 46.9 ps at TT there, with no pin
+over 60 ps (runs/r32_eco_trial.rst).
 
 The eight fakeram clock pins are disconnected before the tree is built. After
 it, ``::clock_tree_built`` is set and the constraints of every scene are read again.
@@ -847,7 +847,8 @@ database (the loads join the buffer's input net) after both nets lose their
 wires: the resizer's ``remove_buffers`` stopped r31's ECO with GRT-0703. In
 r31 the global routing stage removed 30 of the 1,311 buffers that had 25 ps
 or more, and trial r31e2 removed 22 of 1,505 in the ECO; most buffers with
-slack to spare owe it to their own delay of about 34 ps at FF. Only new and resized cells may move in
+slack to spare owe it to their own delay of about 34 ps at FF. The final
+database of trial r32 held 2,148 hold buffers. Only new and resized cells may move in
 legalization, and new cells keep one site free on each side. Every net of a
 new, resized or moved cell loses its wires, and the stage writes
 ``5_3_eco_placed.odb``. ``flow/eco_route.sh`` then runs the detailed router in
