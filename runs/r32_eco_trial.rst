@@ -75,8 +75,17 @@ Own measurements
   0.980, tile scan 0.976, top 0.781, ring node 0.620, varying packer 0.315,
   coefficient store 0.256, allocator 0.086, record store 0.057 mW.
 
-Not measured here: DRC, LVS, equivalence, the bench, the stage balance, the
-cell count and Vt mix, cells without a load, the views and the record; hold
-buffers by class. The setup slack of +1.5 ps at SS leaves little room: a
+- Own checks of ``scripts/signoff_all.sh``, run one by one on the same
+  databases as there (ECO database for the first three, final for the last):
+  ``check_balance`` passed, lane stages s1..s8 184.7, 167.7, 148.3, 153.1,
+  181.9, 163.5, 149.1 and 187.2 ps of worst slack at SS, spread 38.9 ps
+  (r28: 65.1 ps), barycentric s1..s4 142.5, 148.1, 150.4 and 156.3 ps,
+  spread 13.8 ps (r28: 25.9 ps); ``check_vt`` passed, SLVT 22.3% (17,619 of
+  79,047 cells); ``check_fanout`` passed, 27 in the lane and 22 in the
+  barycentric unit; ``check_unloaded`` passed, 0 of 79,055 cells with an
+  output.
+
+Not measured here: DRC, LVS, equivalence, the bench, sign-off's cell count,
+the views and the record. The setup slack of +1.5 ps at SS leaves little room: a
 whole run at 10 threads routes differently from this assembly of 10-, 7- and
 14-thread sessions, and its setup slack may land on either side of zero.

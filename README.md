@@ -89,14 +89,14 @@ cycle in twenty.
 | hold buffers, at most 2,305 | 4,610 | **2,440** (miss by 135; r26 2,398) | **2,148** | `scripts/hold_buffers.tcl` |
 | cells below 87,584 | 87,584 | 79,374 | not measured | sign-off `placed_cells` |
 | setup and hold not negative | +8.2 ps SS, +8.8 ps FF | +3.8 ps SS (func), +5,623 ps (shift), +7.0 ps FF | +1.5 ps SS (func), +5,621 ps (shift), +6.1 ps FF | sign-off `slack` |
-| stage spreads within 80 ps | lane 40.4, barycentric 23.7 ps | lane 65.1, barycentric 25.9 ps | not measured | `scripts/check_balance.tcl` |
-| register fan-out at most 32 | 27 / 22 | 27 / 22 | not measured | `scripts/check_fanout.tcl` |
+| stage spreads within 80 ps | lane 40.4, barycentric 23.7 ps | lane 65.1, barycentric 25.9 ps | lane 38.9, barycentric 13.8 ps | `scripts/check_balance.tcl` |
+| register fan-out at most 32 | 27 / 22 | 27 / 22 | 27 / 22 | `scripts/check_fanout.tcl` |
 | insertion delay at most 350 ps | 336.2 ps | **354.9 ps** | **346.0 ps** | `scripts/check_clock.tcl` |
 | clock slew at TT, at most 60 ps | 59.25 ps | **81.7 ps** on 5 clock pins | **46.9 ps**, 0 pins over | sign-off `clocks` |
 | clock skew (plan 40 ps, pending) | 44.7 ps | 66.7 ps | 59.9 ps (sign-off `clock_skew` 53.3 ps) | `scripts/check_clock.tcl` |
 | IR drop under 3% per rail | VDD 1.21%, VSS 1.29% | VDD 1.35%, VSS 1.33% | VDD 1.30%, VSS 1.33% | sign-off `ir` |
-| SLVT at most 35% | 22.9% | 22.2% | not measured | `scripts/check_vt.tcl` |
-| no cell without a load | 0 | 0 | not measured | `scripts/check_unloaded.tcl` |
+| SLVT at most 35% | 22.9% | 22.2% | 22.3% of 79,047 cells | `scripts/check_vt.tcl` |
+| no cell without a load | 0 | 0 | 0 | `scripts/check_unloaded.tcl` |
 | slew and capacitance | met | met (worst 293.9 ps at SS against 320 ps) | met (worst 289.5 ps at SS) | sign-off `electrical` |
 | DRC, LVS | clean, pass | clean, pass; 0 router violations | not run; 0 router violations | sign-off |
 | latency, throughput | 11 cycles, 250 per 1,000 | 11 cycles, 250 per 1,000 | not run | sign-off `bench` |
@@ -154,7 +154,7 @@ more of slack only 30 could go, since most owe their slack to their own delay.
 | power | | 81.4 mW at TT in the workload, 46.8 mW of it in the macros (estimate, conservative by about 25 mW, see doc/floorplan.rst), 9.6 mW in the clock network (r18) | sign-off `power` |
 | cells without a load | every cell serves the function | 0 in the final database (r18; 397 in r16) | `scripts/check_unloaded.tcl` |
 | hold buffers | | 407 at placement, 3,793 at the tree, 207 at global route and 203 in the ECO, counted in each stage's database (the ECO's log line gives 34); 4,610 in the final database, every one a BUFx2 (r18, runs/r22_power.rst) | flow logs, `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | 17.4 minutes (1,041 s, 7 passed) on fadfe7c, with the tree stage's regrouping, at the default 6 + 8 threads alone on the machine in a fresh clone with an empty HOME; 17.3 minutes (1,037 s, 7 passed) on f3fe3c6, the flow of release 1.2's candidate r28, at 4 + 6 threads in a fresh clone with an empty HOME, beside trial r29; 22.3 minutes (1,336 s, 7 passed) on 2851249, the flow of release 1.2, at 4 + 6 threads beside trial r27, in a fresh clone with an empty HOME; 20.3 minutes (1,215 s, 7 passed) by `.ci/run` with an empty HOME in a fresh clone of 186f92a, alone on the machine at the default 6 + 8 threads, where the flow lane took 1,152 s and the mutants 823 s; 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
+| CI | about 20 minutes | 38.0 minutes (2,278 s, 7 passed) on 5dcef68, the flow with the hold buffer removal (its later commits change records, docs and the pending text only), at 3 + 3 threads beside trial r32's sign-off and analyses, in a fresh clone with an empty HOME; 17.4 minutes (1,041 s, 7 passed) on fadfe7c, with the tree stage's regrouping, at the default 6 + 8 threads alone on the machine in a fresh clone with an empty HOME; 17.3 minutes (1,037 s, 7 passed) on f3fe3c6, the flow of release 1.2's candidate r28, at 4 + 6 threads in a fresh clone with an empty HOME, beside trial r29; 22.3 minutes (1,336 s, 7 passed) on 2851249, the flow of release 1.2, at 4 + 6 threads beside trial r27, in a fresh clone with an empty HOME; 20.3 minutes (1,215 s, 7 passed) by `.ci/run` with an empty HOME in a fresh clone of 186f92a, alone on the machine at the default 6 + 8 threads, where the flow lane took 1,152 s and the mutants 823 s; 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -179,7 +179,7 @@ Open (each with its figure in [signoff/pending](signoff/pending) where it is a t
 - release 1.2: no candidate has signed off. r28 ended SIGNOFF FAIL on the clock slew at TT (81.7 ps against 60 ps) and the views, with an insertion delay of 354.9 ps against 350 ps and 2,440 hold buffers against at most 2,305 (runs/r28_candidate.rst); r31, with the corrections for all three, stopped in the ECO (runs/r31_candidate.rst), and the corrected removal has run only in trials on r31's databases (r32: slack, clocks, electrical, power and ir passed with `--only`, 2,148 hold buffers, insertion delay 346.0 ps, setup +1.5 ps at SS). Next: one uninterrupted `make signoff` of this flow, its views under `[[rebuilt]]`, `runs/signoff.csv` and the `--release` run. The power target is met in r28 (28.98 mW against 31.10 mW);
 - the floorplan check holds the die of release 1.1 and a starting utilization of at most 54%: the netlist of release 1.2 starts at 51.52% on that die, below the plan's 54%, since clock gating dropped the enable multiplexers;
 - the clock skew, 44.7 ps against the plan's 40 ps (r18 and r19; 44.0 ps in r16), after gate cloning, balancing by delay buffers and the SRAM delays after balancing; a trim of the routed tree in the timing ECO reached 36.0 ps in trial r21 but took most of the setup and hold margin and was not landed ([runs/r20_clock_trim.rst](runs/r20_clock_trim.rst));
-- CI: 17.4 minutes (1,041 s) on fadfe7c alone at the default 6 + 8 threads and 17.3 minutes (1,037 s) on f3fe3c6 at 4 + 6 threads beside a trial, within the 20-minute aim; 20.3 minutes (1,215 s) alone on 186f92a at the default threads, 15 s over it; the flow lane through global placement sets the time;
+- CI: 38.0 minutes (2,278 s, 7 passed) on 5dcef68 at 3 + 3 threads beside a trial's sign-off, not timed alone on the current flow; 17.4 minutes (1,041 s) on fadfe7c alone at the default 6 + 8 threads and 17.3 minutes (1,037 s) on f3fe3c6 at 4 + 6 threads beside a trial, within the 20-minute aim; 20.3 minutes (1,215 s) alone on 186f92a at the default threads, 15 s over it; the flow lane through global placement sets the time;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
 ## Tools
