@@ -60,6 +60,15 @@ Own measurements
   tree stage (1,588 against 1,736 on the same placement) and the ECO, whose
   repair added 503 names against r28's 600. Why the tree stage inserted fewer
   was not traced; the regrouping of 16 registers is the only change there.
+- Hold buffers by class (``scripts/hold_classes.py`` with
+  ``scripts/hold_paths.tcl`` in the four scenes on the final database and
+  SPEF, and ``scripts/hold_names.tcl`` on each stage's database; r28 in
+  brackets): functional register to register 839 (917), memory pins 686
+  (909), scan Q to SI across leaves 431 (416), ports 187 (189), scan Q to SI
+  within a leaf 5 (9). By stage: tree 1,536, global routing 109, ECO 503;
+  every one binds at FF (func, and shift for 48 at ports). 1,613 have 30 ps
+  or more of hold slack in their worst scene now. A name that the ECO
+  removed and the repair gave again would count under the ECO.
 - Insertion delay and skew (``scripts/check_clock.tcl`` on the final
   database): latest register 346.0 ps at ``u_issue/quad_w01[0][48]``, under
   350 ps (r28: 354.9 ps); earliest 286.2 ps, skew 59.9 ps against the plan's

@@ -86,7 +86,7 @@ cycle in twenty.
 |---|---|---| --- |---|
 | power outside the macros, at most 31.10 mW | 34.56 mW: clock 9.61, registers 14.81, logic 10.14 | **28.98 mW** (-16.2%): clock 7.93, registers 11.28, logic 9.76 (tree 7.86, gates 0.08, clock pins 6.60, register data 4.68, logic 9.67, hold buffers 0.10); r26: 28.92 mW | **28.94 mW** (-16.3%): clock 7.88, registers 11.29, logic 9.77 (tree 7.80, gates 0.08, clock pins 6.60, register data 4.70, logic 9.67, hold buffers 0.10) | sign-off `power`, `scripts/power_breakdown.py` |
 | memory macros (estimate, unchanged) | 46.82 mW (total 81.37 mW) | 46.85 mW (total 75.82 mW) | 46.85 mW (total 75.78 mW) | sign-off `power` |
-| hold buffers, at most 2,305 | 4,610 | **2,440** (miss by 135; r26 2,398) | **2,148** | `scripts/hold_buffers.tcl` |
+| hold buffers, at most 2,305 | 4,610 | **2,440** (miss by 135; r26 2,398) | **2,148**: functional 839, memory pins 686, scan across leaves 431, ports 187, scan within a leaf 5 | `scripts/hold_buffers.tcl` |
 | cells below 87,584 | 87,584 | 79,374 | not measured | sign-off `placed_cells` |
 | setup and hold not negative | +8.2 ps SS, +8.8 ps FF | +3.8 ps SS (func), +5,623 ps (shift), +7.0 ps FF | +1.5 ps SS (func), +5,621 ps (shift), +6.1 ps FF | sign-off `slack` |
 | stage spreads within 80 ps | lane 40.4, barycentric 23.7 ps | lane 65.1, barycentric 25.9 ps | lane 38.9, barycentric 13.8 ps | `scripts/check_balance.tcl` |
