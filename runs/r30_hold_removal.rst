@@ -1,5 +1,5 @@
 r30: regrouping from 30 um and hold buffer removal, to global route (trial)
-==========================================================================
+===========================================================================
 
 Trial r30 ran the flow of ead3531 from synthesis to global routing in a copy
 of the working tree with its own build folder, started at 18:20 UTC on

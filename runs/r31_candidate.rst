@@ -1,5 +1,5 @@
 r31: third release candidate of 1.2, stopped in the ECO (not signed off)
-=======================================================================
+========================================================================
 
 Run r31 is one ``make signoff THREADS=10 signoff_args=--record`` of ead3531
 in a fresh clone beside the locked files, with an empty build folder, started

@@ -1,5 +1,5 @@
 r32: r31 finished with the corrected hold buffer removal (trial, partial sign-off)
-=================================================================================
+==================================================================================
 
 Trial r32 took r31's routed and extracted database (``5_2_route.odb`` and
 ``5_2_route.spef`` of ead3531, runs/r31_candidate.rst) through the rest of the
