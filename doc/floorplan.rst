@@ -40,14 +40,14 @@ macros stay on track.
    * - starting utilization of the frozen netlist
      - 54.05% (run r09)
    * - starting and placed utilization
-     - 53.62% and 58.36% (run r18)
+     - 51.52% and 56.38% (run r33; release 1.1, run r18: 53.62% and 58.36%)
 
 Placement by unit
 -----------------
 
-.. figure:: ../runs/r18_units.png
+.. figure:: ../runs/r33_units.png
 
-   Placement of run r18 by unit (``scripts/unit_png.py``)
+   Placement of run r33 by unit (``scripts/unit_png.py`` on its final database)
 
 The placement follows the data flow from north to south. The input buffer
 sits at the triangle pins on the north edge, with the three setup units
@@ -321,17 +321,17 @@ of the die's 330 windows (74,159 markers in 11 such rules) and on 66 windows
 of a second draw (``--seed 2``, 73,260 markers in the same rules). M6.W.2 is
 not among them.
 
-On the final database of run r18 the drop is 8.47 mV (1.21%) on VDD, worst
-at ``clkbuf_balance_59`` in the pin channel of the south-west bank, and
-9.02 mV (1.29%) on VSS, worst at ``clkbuf_memory_5`` beside the south-east
-bank. The deck passed on that run with no marker beyond the stock rules
-(258 rules run).
+On the final database of run r33 (release 1.2) the drop is 9.08 mV (1.30%)
+on VDD and 9.33 mV (1.33%) on VSS, both worst at x 174.8 um, y 43.5 to
+43.7 um, in the row beside the south-east bank. The deck passed on that run
+with no marker beyond the stock rules (258 rules run). Release 1.1 (run r18)
+dropped 8.47 mV (1.21%) on VDD and 9.02 mV (1.29%) on VSS.
 
-.. figure:: ../runs/r18_ir_vdd.png
+.. figure:: ../runs/r33_ir_vdd.png
 
-   VDD drop, sign-off of run r18 after its ECO
+   VDD drop, sign-off of run r33 after its ECO
 
-.. figure:: ../runs/r18_ir_vss.png
+.. figure:: ../runs/r33_ir_vss.png
 
    VSS drop, the same run
 
@@ -549,10 +549,10 @@ with the last other flop of the chain.
      - flops per chain
    * - 0 to 22
      - ``clk``
-     - 490 or 491 (11,271 flops, run r18)
+     - 489 or 490 (11,268 flops, run r33)
    * - 23
      - ``ring_clk``
-     - 308 (run r18)
+     - 308 (run r33)
 
 The stitching step also builds ``scan_en`` as a planned tree from its west
 pin: a BUFx16f at the pin, one BUFx12f at the west end of each of 12 bands of
@@ -661,21 +661,31 @@ stage 1 kept 59.6 ps against 182.7 ps in stage 3, on prefix ORs mapped to
 OR5x1 cells that repair does not touch while their slack is positive. Sign-off
 and the project's checks read the SDC unchanged.
 
-.. list-table:: Hold buffers, run r18
+.. list-table:: Hold buffers by stage, runs r18 (release 1.1) and r33 (release 1.2)
    :header-rows: 1
 
    * - stage
-     - buffers
+     - r18
+     - r33
    * - placement (``flow/place.tcl``)
      - 407
+     - 0 (hold is repaired from the tree on)
    * - clock trees (``flow/cts.tcl``)
      - 3,793
+     - 1,536
    * - global route (``flow/global_route.tcl``)
      - 207
+     - 109 (30 removed before its repair)
    * - timing ECO (``flow/eco.tcl``)
-     - 34
+     - 203 (34 by its log line)
+     - 503 (22 removed before its repair)
    * - final database (``scripts/hold_buffers.tcl``)
      - 4,610, all BUFx2 (RVT)
+     - 2,148: 2,147 HB4xp67 and 1 BUFx2 (RVT)
+
+r33's counts by stage are the hold<N> names of the final database first
+found in each stage's database (``scripts/hold_names.tcl``,
+``scripts/hold_classes.py``); r18's are counted in each stage's database.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -723,7 +733,7 @@ if any of them failed. The placed checks run there on the routed
 database before fill, whose fillers would count into the utilization, and the
 clock check on the final database.
 
-.. list-table:: Own checks, run r18
+.. list-table:: Own checks, run r33 (release 1.2)
    :header-rows: 1
 
    * - script
@@ -731,13 +741,15 @@ clock check on the final database.
    * - ``scripts/check_floorplan.tcl``
      - pass, utilization as under `Outline`_
    * - ``scripts/check_vt.tcl``
-     - pass, SLVT 22.9% of 87,584 cells
+     - pass, SLVT 22.3% of 79,047 cells (release 1.1: 22.9% of 87,584)
    * - ``scripts/check_fanout.tcl``
      - pass, at most 27 sinks in ``tsi_lane`` and 22 in ``tsi_bary``
    * - ``scripts/check_balance.tcl``
-     - pass, lane stages within 40.4 ps, barycentric stages within 23.7 ps
+     - pass, lane stages within 38.9 ps, barycentric stages within 13.8 ps
+       (release 1.1: 40.4 ps and 23.7 ps)
    * - ``scripts/check_clock.tcl``
-     - fail on the skew, 44.7 ps; insertion delay 336.2 ps
+     - fail on the skew, 59.9 ps; insertion delay 346.0 ps (release 1.1:
+       44.7 ps and 336.2 ps)
    * - ``scripts/check_unloaded.tcl``
      - pass, no cell without a load
 
@@ -781,9 +793,8 @@ clock slew at TT was 81.7 ps against 60 ps, and two free-leaf registers about
 moves each register more than 30 um from its leaf buffer to the nearest leaf
 buffer of the same root net, if that one is at most 0.6 of the distance away
 and drives fewer than 32 loads. In r31 it moved 16 of 18 such registers, all
-five of r28's among them. r31 stopped in the ECO; trial r32 finished its
-layout, and sign-off's ``clocks`` check read 46.9 ps at TT there, with no pin
-over 60 ps (runs/r32_eco_trial.rst).
+five of r28's among them, and the same 16 in r33, whose sign-off ``clocks``
+check read 46.9 ps at TT, with no pin over 60 ps (runs/r33_release.rst).
 
 The eight fakeram clock pins are disconnected before the tree is built. After
 it, ``::clock_tree_built`` is set and the constraints of every scene are read again.
@@ -848,7 +859,8 @@ wires: the resizer's ``remove_buffers`` stopped r31's ECO with GRT-0703. In
 r31 the global routing stage removed 30 of the 1,311 buffers that had 25 ps
 or more, and trial r31e2 removed 22 of 1,505 in the ECO; most buffers with
 slack to spare owe it to their own delay of about 34 ps at FF. The final
-database of trial r32 held 2,148 hold buffers. Only new and resized cells may move in
+database of release 1.2 (run r33, the same removals) holds 2,148 hold
+buffers. Only new and resized cells may move in
 legalization, and new cells keep one site free on each side. Every net of a
 new, resized or moved cell loses its wires, and the stage writes
 ``5_3_eco_placed.odb``. ``flow/eco_route.sh`` then runs the detailed router in

@@ -9,10 +9,11 @@ block's boundary: pins, port budgets, clocks, resets, scan, supply, layers and
 power. What happens at the ports cycle by cycle is in :doc:`interface`, and
 the physical plan behind the figures is in :doc:`floorplan`.
 
-Figures marked *run r18* come from run r18, the ``make signoff`` of release
-1.1 (RTL of commit 35f3831, flow of 2b602cf), whose release run on the same
-build is recorded in ``runs/r18_closing.rst``. They were taken on its final
-database, after the timing ECO.
+Figures marked *run r33* come from run r33, the ``make signoff`` of release
+1.2 from a clean checkout of commit 704e76c (RTL of release 1.1, flow of
+dfdd119), whose release run on the same build is recorded in
+``runs/r33_release.rst``. They were taken on its final database, after the
+timing ECO.
 
 Views
 -----
@@ -218,7 +219,7 @@ slack that the model shows and the block does not have. The parent must keep
 that much slack on the path, or time the boundary flat with the block's
 netlist and SPEF.
 
-.. list-table:: Model slack minus the block's own slack, run r18
+.. list-table:: Model slack minus the block's own slack, run r33
    :header-rows: 1
 
    * - corner
@@ -228,35 +229,35 @@ netlist and SPEF.
    * - SS
      - input to register, setup
      - 0.0 ps
-     - +22.4 ps
+     - +27.5 ps
    * - SS
      - input to register, hold
      - 0.0 ps
-     - +19.1 ps
+     - +16.5 ps
    * - SS
      - register to output, late
-     - -25.1 ps
-     - -26.3 ps
+     - -25.9 ps
+     - -27.2 ps
    * - SS
      - register to output, early
-     - +35.7 ps (not judged)
-     - +33.9 ps
+     - +41.3 ps (not judged)
+     - +39.2 ps
    * - FF
      - input to register, setup
      - 0.0 ps
-     - +13.0 ps
+     - +15.5 ps
    * - FF
      - input to register, hold
      - 0.0 ps
-     - +11.6 ps
+     - +12.6 ps
    * - FF
      - register to output, late
-     - -12.2 ps
-     - -12.8 ps
+     - -11.8 ps
+     - -12.4 ps
    * - FF
      - register to output, early
-     - +19.4 ps (not judged)
-     - +18.4 ps
+     - +22.0 ps (not judged)
+     - +20.9 ps
 
 Clocks
 ------
@@ -273,7 +274,7 @@ the mean arrival at the registers, midway between early and late, from which
 the port budgets count. ``make handoff`` prints them in the logs of the model
 sessions.
 
-.. list-table:: Clock arrival, extracted, run r18
+.. list-table:: Clock arrival, extracted, run r33
    :header-rows: 1
 
    * - clock
@@ -284,35 +285,35 @@ sessions.
      - mean for the port budgets
    * - ``clk``
      - SS
-     - 282.6 ps
-     - 327.3 ps
-     - 44.7 ps
-     - 284.1 ps
+     - 276.6 ps
+     - 336.5 ps
+     - 59.9 ps
+     - 293.3 ps
    * - ``clk``
      - FF
-     - 183.2 ps
-     - 211.4 ps
-     - 28.2 ps
-     - 183.0 ps
+     - 176.5 ps
+     - 223.0 ps
+     - 46.5 ps
+     - 190.9 ps
    * - ``ring_clk``
      - SS
-     - 85.4 ps
-     - 95.9 ps
-     - 10.6 ps
-     - 86.5 ps
+     - 114.2 ps
+     - 138.3 ps
+     - 24.1 ps
+     - 113.8 ps
    * - ``ring_clk``
      - FF
-     - 54.7 ps
-     - 63.7 ps
-     - 9.0 ps
-     - 56.4 ps
+     - 73.9 ps
+     - 87.3 ps
+     - 13.4 ps
+     - 73.5 ps
 
 These arrivals are timed as in the models, without a driving cell on the
 clock pin. The block's own clock check (``scripts/check_clock.tcl``) times
 ``clk`` with the ``BUFx2_ASAP7_75t_L`` driver of the block's constraints and
-gives, at SS in run r18, the latest sink at 336.2 ps and a skew of 44.7 ps,
-against the 40 ps target. The eight memory clock pins lie between 294.8 and
-310.0 ps there.
+gives, at SS in run r33, the latest sink at 346.0 ps and a skew of 59.9 ps,
+against the 40 ps target (release 1.1, run r18: 336.2 ps and 44.7 ps). The
+eight memory clock pins lie between 308.2 and 332.0 ps there.
 
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,11 +384,11 @@ inverting output, so shifted data inverts at every flop.
    * - 0 to 22
      - ``scan_in[22:0]``, ``scan_out[22:0]``
      - ``clk``
-     - 490 or 491, 11,271 in all (run r18)
+     - 489 or 490, 11,268 in all (run r33)
    * - 23
      - ``scan_in[23]``, ``scan_out[23]``
      - ``ring_clk``
-     - 308 (run r18)
+     - 308 (run r33)
 
 Shift runs at 100 MHz (10 ns) on both clocks with ``scan_en`` held at 1
 (``constraints/shift.sdc``), and clock gates take ``scan_en`` as their test
@@ -426,23 +427,21 @@ The parent must connect each rail at these points or more densely.
 The drop inside the block adds to the parent's drop up to these points, and
 the 3% limit per rail is shared between the two levels.
 
-.. list-table:: Static drop inside the block, run r18
+.. list-table:: Static drop inside the block, run r33
    :header-rows: 1
 
    * - rail
      - drop
      - share of the 3% limit
    * - ``VDD``
-     - 1.21% (8.47 mV)
-     - 40%
-   * - ``VSS``
-     - 1.29% (9.02 mV)
+     - 1.30% (9.08 mV)
      - 43%
+   * - ``VSS``
+     - 1.33% (9.33 mV)
+     - 44%
 
-The worst point on ``VDD`` is at the clock buffer ``clkbuf_balance_59``
-(x 42.1 um, y 43.5 um), in the pin channel of the d2 macro of the south-west
-coefficient bank, and on ``VSS`` at ``clkbuf_memory_5`` (x 173.7 um,
-y 43.7 um), beside the south-east bank.
+The worst point of both rails is at x 174.8 um, y 43.5 um (``VDD``) and
+43.7 um (``VSS``), in the row beside the south-east coefficient bank.
 
 Layers and keep-outs
 --------------------
@@ -461,28 +460,30 @@ in R0 only.
 Power
 -----
 
-.. list-table:: Power in the sustained workload at TT, run r18
+.. list-table:: Power in the sustained workload at TT, run r33
    :header-rows: 1
 
    * - group
      - power
    * - clock network
-     - 9.61 mW
+     - 7.88 mW
    * - registers
-     - 14.81 mW
+     - 11.29 mW
    * - logic
-     - 10.14 mW
+     - 9.77 mW
    * - memory macros (estimate)
-     - 46.82 mW
+     - 46.85 mW
    * - leakage (included above)
-     - 1.33 mW
+     - 1.30 mW
    * - total
-     - 81.37 mW
+     - 75.78 mW
 
-Of the total, 47.49 mW is internal power, 10.56 mW switching power and
-1.33 mW leakage. The remaining 22.0 mW is the memory power that the
+Of the total, 42.95 mW is internal power, 9.54 mW switching power and
+1.30 mW leakage. The remaining 22.0 mW is the memory power that the
 specification states (2 mW for each 256x32 and 5 mW for each 64x256 macro),
-which sign-off adds to the macros' own Liberty power.
+which sign-off adds to the macros' own Liberty power. Outside the memory
+macros the block takes 28.94 mW, against 34.56 mW in release 1.1 (run r18,
+81.37 mW in total); ``runs/r33_release.rst`` splits it by class and by unit.
 
 Run r08, on the RTL before it was frozen, measured 78.5 mW in total, of which
 46.8 mW were in the memory macros.

@@ -381,6 +381,17 @@ apply from global and detailed routing on.
      -
      - not measured
      - :doc:`r31_candidate`
+   * - r33
+     - 704e76c from a clean checkout (RTL of release 1.1, flow of dfdd119): release 1.2
+     - ``make signoff`` at 10 threads, 5 h 11 min; sign-off step SIGNOFF FAIL (28 passed, rebuilt failed against 1.1's views); release run on its build with 56cef16's views: started, not ended at this commit
+     - +1.5 at SS after the ECO (sign-off)
+     - 0
+     - +6.1 at FF after the ECO (sign-off)
+     - 0
+     - deck clean; 0 router violations
+     - 11,713 (56.38%)
+     - :doc:`r33_release`
 
-``signoff.csv`` holds the figures of the whole run r18 after its ECO, as written by
-``signoff run --record``; r19 wrote the same file again.
+``signoff.csv`` holds the figures of the whole run r33 after its ECO, as written by
+``signoff run --record`` in its sign-off step (release 1.2); before it, those of r18,
+which r19 wrote again.
