@@ -324,7 +324,9 @@ not among them.
 On the final database of run r33 (release 1.2) the drop is 9.08 mV (1.30%)
 on VDD and 9.33 mV (1.33%) on VSS, both worst at x 174.8 um, y 43.5 to
 43.7 um, in the row beside the south-east bank. The deck passed on that run
-with no marker beyond the stock rules (258 rules run). Release 1.1 (run r18)
+with no marker beyond the stock rules (258 rules run). Run r34, release
+1.2's rebuild from a clean checkout and its release run, read the same drop
+and the same clean deck. Release 1.1 (run r18)
 dropped 8.47 mV (1.21%) on VDD and 9.02 mV (1.29%) on VSS.
 
 .. figure:: ../runs/r33_ir_vdd.png

@@ -11,9 +11,11 @@ the physical plan behind the figures is in :doc:`floorplan`.
 
 Figures marked *run r33* come from run r33, the ``make signoff`` of release
 1.2 from a clean checkout of commit 704e76c (RTL of release 1.1, flow of
-dfdd119), whose release run on the same build is recorded in
-``runs/r33_release.rst``. They were taken on its final database, after the
-timing ECO.
+dfdd119), recorded in ``runs/r33_release.rst``. They were taken on its
+final database, after the timing ECO. Run r34 built release 1.2 again from a
+clean checkout of 2a6299d (the same flow, with r33's views) and signed it off
+under ``--release``; its views and every sign-off figure equal r33's
+(``runs/r34_release.rst``).
 
 Views
 -----

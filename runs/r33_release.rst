@@ -83,7 +83,11 @@ The views that this run built were then committed in ``views/``
 (56cef16, with the ``runs/signoff.csv`` that ``--record`` wrote), and
 ``signoff run signoff/lonavala_tsi.toml --release -j 12 --out
 build/signoff_release`` ran on the same build and that commit
-(started at 05:17): it had not ended when this record was written.
+(started at 05:17). It did not end: the machine was replaced before its
+result was read, and r33's build was lost with it. Run r34 built 2a6299d
+(56cef16 with this record) again from a clean checkout, with its sign-off
+step under ``--release``, and signed release 1.2 off with every figure of
+this record (:doc:`r34_release`).
 
 Figures of the sign-off step (``build/signoff/lonavala_tsi/report.json``):
 

@@ -383,7 +383,7 @@ apply from global and detailed routing on.
      - :doc:`r31_candidate`
    * - r33
      - 704e76c from a clean checkout (RTL of release 1.1, flow of dfdd119): release 1.2
-     - ``make signoff`` at 10 threads, 5 h 11 min; sign-off step SIGNOFF FAIL (28 passed, rebuilt failed against 1.1's views); release run on its build with 56cef16's views: started, not ended at this commit
+     - ``make signoff`` at 10 threads, 5 h 11 min; sign-off step SIGNOFF FAIL (28 passed, rebuilt failed against 1.1's views); release run on its build with 56cef16's views: started, cut off when the machine was replaced, result never read
      - +1.5 at SS after the ECO (sign-off)
      - 0
      - +6.1 at FF after the ECO (sign-off)
@@ -391,7 +391,17 @@ apply from global and detailed routing on.
      - deck clean; 0 router violations
      - 11,713 (56.38%)
      - :doc:`r33_release`
+   * - r34
+     - 2a6299d from a clean checkout (704e76c with r33's views and record): release 1.2
+     - ``make signoff`` at 10 threads with ``--release`` in its sign-off step, 3 h 0 min; SIGNOFF PASS (30 passed with lock, rebuilt 3 of 3, rtl and record 19 of 19: every figure equals r33's)
+     - +1.5 at SS after the ECO (sign-off)
+     - 0
+     - +6.1 at FF after the ECO (sign-off)
+     - 0
+     - deck clean; 0 router violations
+     - 11,713 (56.38%)
+     - :doc:`r34_release`
 
 ``signoff.csv`` holds the figures of the whole run r33 after its ECO, as written by
-``signoff run --record`` in its sign-off step (release 1.2); before it, those of r18,
-which r19 wrote again.
+``signoff run --record`` in its sign-off step (release 1.2), which r34's release run
+compared and found equal; before it, those of r18, which r19 wrote again.

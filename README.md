@@ -16,29 +16,33 @@ by threshold flavour (LVT blue, RVT green, SLVT red), the record store in the
 north corners, the coefficient banks in the south corners and the M9 supply
 straps.
 
-**Status.** Release 1.2 (56cef16), power recovery outside the memories with
-every target of 1.1 held on the same die and pins, is built and **not yet
-signed off**: its `--release` run had not ended at this commit. Run r33
+**Status.** Release 1.2 (2a6299d) signs off: power recovery outside the
+memories, with every target of 1.1 held on the same die and pins. Run r34
 built it as a new user would: one uninterrupted `make signoff THREADS=10
-signoff_args=--record` in a clean checkout of 704e76c with the locked files
-beside it, in 5 hours 11 minutes, 3 hours 35 minutes of it for the layout ([runs/r33_release.rst](runs/r33_release.rst)).
-Its sign-off step ended SIGNOFF FAIL with 28 checks passed and only `rebuilt` failed, as it must for a release that changes the views: the timing models that it built differ from release 1.1's in `views/` (the abstract is equal). The `--release` run on r33's build, with its views committed in
-`views/`, was started at 05:17 UTC on 2026-12-23 and had not ended at this
-commit. Outside the memory macros the block
-takes 28.94 mW in the workload at TT against release 1.1's 34.56 mW
-(-16.3%, target at most 31.10 mW), with 2,148 hold buffers against
+signoff_args=--release` in a clean checkout of 2a6299d with the locked files
+beside it, in 3 hours 0 minutes, 2 hours 8 minutes of it for the layout
+([runs/r34_release.rst](runs/r34_release.rst)). Its sign-off step, run with
+`--release`, ended **SIGNOFF PASS** with 30 checks passed: `rebuilt` found
+the views it built equal to those in `views/`, and `record` found every
+figure equal to those in [runs/signoff.csv](runs/signoff.csv), which run r33
+wrote from the same flow ([runs/r33_release.rst](runs/r33_release.rst)).
+r33's own `--release` run, started on its build, was cut off when its
+machine was replaced, and its result was never read. Outside the memory
+macros the block takes 28.94 mW in the workload at TT against release 1.1's
+34.56 mW (-16.3%, target at most 31.10 mW), with 2,148 hold buffers against
 4,610 (at most 2,305) and 79,047 cells against 87,584. Setup is met by
-1.5 ps at SS in func mode and hold by 6.1 ps at FF in both modes,
-the lane's stages lie within 38.9 ps of each other and the barycentric
-unit's within 13.8 ps, the insertion delay is 346.0 ps, IR drop is
-1.30% (VDD) and 1.33% (VSS), the deck is clean and LVS and
-equivalence pass, and the latency is 11 cycles for every quad at 250
-fragments per 1,000 cycles. The hand-off views passed their own checks, and
-of the other own checks 10 passed and one failed: the clock skew of 59.9 ps
-misses the plan's target of 40 ps. `make signoff` therefore exited
-non-zero, on that check and on the sign-off step's `rebuilt`. Release 1.1 (317dd59) stays buildable from
-its commit. Every figure names the run that gave it;
-[runs/runs.rst](runs/runs.rst) gives each run's commit.
+1.5 ps at SS in func mode and hold by 6.1 ps at FF in both modes, the
+lane's stages lie within 38.9 ps of each other and the barycentric unit's
+within 13.8 ps, the insertion delay is 346.0 ps, IR drop is 1.30% (VDD) and
+1.33% (VSS), the deck is clean and LVS and equivalence pass, and the latency
+is 11 cycles for every quad at 250 fragments per 1,000 cycles. The hand-off
+views passed their own checks, and of the other own checks 10 passed and one
+failed: the clock skew of 59.9 ps misses the plan's target of 40 ps
+([signoff/pending](signoff/pending)), so `make signoff` exited non-zero on
+that check alone. The figures below come from r33 and are the same in r34.
+Release 1.1 (317dd59) stays buildable from its commit. Every figure names
+the run that gave it; [runs/runs.rst](runs/runs.rst) gives each run's
+commit.
 
 ## Releases
 
@@ -48,14 +52,14 @@ its commit.
 | version | commit | run | verdict | what changed |
 |---|---|---|---|---|
 | 1.0 | 7b75d1e (the README of a8cfa69 with the CI figure) | r16 on 81754f9, release run on its build | SIGNOFF PASS (30 passed with lock, rebuilt and record). Not accepted: the lane's stage spread was 136.1 ps against 80 ps | first complete block |
-| 1.2 | 56cef16 (RTL of 35f3831, flow of dfdd119, views of r33) | r33, one `make signoff` of 704e76c from a clean checkout, and the release run on its build with 56cef16's views and record | in-run: SIGNOFF FAIL (28 passed; only `rebuilt` failed, against 1.1's models in `views/`); release run: started, not ended at this commit | power outside the memories 28.94 mW against 34.56 mW (-16.3%), 2,148 hold buffers against 4,610, 79,047 cells against 87,584: clock gating of enabled registers in synthesis, hold repair with delay cells from the tree on only, scan order by clock arrival, tree without the builder's padding, stray registers regrouped to a nearer leaf, hold buffers with slack to spare removed before the later hold repairs, ECO margins for setup, slew and capacitance, cells without a load removed; RTL and bench unchanged |
+| 1.2 | 2a6299d (RTL of 35f3831, flow of dfdd119, views of r33 committed in 56cef16) | r33, one `make signoff` of 704e76c from a clean checkout; r34, one `make signoff` of 2a6299d from a clean checkout with `--release` in its sign-off step, every figure equal to r33's | SIGNOFF PASS (r34 release run: 30 passed with lock, rebuilt, rtl and record). r33 in-run: SIGNOFF FAIL (28 passed; only `rebuilt` failed, against 1.1's models in `views/`); r33's release run was cut off with its machine | in-run: SIGNOFF FAIL (28 passed; only `rebuilt` failed, against 1.1's models in `views/`); release run: started, not ended at this commit | power outside the memories 28.94 mW against 34.56 mW (-16.3%), 2,148 hold buffers against 4,610, 79,047 cells against 87,584: clock gating of enabled registers in synthesis, hold repair with delay cells from the tree on only, scan order by clock arrival, tree without the builder's padding, stray registers regrouped to a nearer leaf, hold buffers with slack to spare removed before the later hold repairs, ECO margins for setup, slew and capacitance, cells without a load removed; RTL and bench unchanged |
 | 1.1 | 317dd59 (RTL of 35f3831, views of 0259380) | r18 (RTL of 35f3831, flow of 2b602cf), release run on its build; r19, one `make signoff` of 317dd59 from a clean checkout, identical to r18, and the release run on its build | SIGNOFF PASS (r18 release run and r19 release run: 30 passed with lock, rebuilt, rtl and record; r19 in-run: 29 passed). Accepted: every target of the specification met, balance and latency included; the plan's skew target is missed | the lane's alignment shifts by 1 to 8 moved from s4 into s3; every cell of the netlist drives a load (397 cells without one in the final netlist of r16); the flow repairs the lane and barycentric pipelines to a setup floor; `make signoff` builds the views as one of its checks |
 
 The specification accepts the block when it signs off at its targets and the
 latency and balance checks pass. Release 1.1 signs off and meets every target
 of the specification, the balance and latency checks included (r18, rebuilt
 by r19), so it is accepted. The clock skew of 44.7 ps misses only the plan's
-own target of 40 ps. Release 1.2 (r33) meets the same targets and release
+own target of 40 ps. Release 1.2 (r33, rebuilt and signed off by r34) meets the same targets and release
 1.2's own targets for power, hold buffers and cells; its clock skew of
 59.9 ps misses the plan's 40 ps by more than 1.1's did (signoff/pending).
 
@@ -105,7 +109,7 @@ those of 1.1. The candidates before it, r26, r28 and r31, did not sign off
 r18: power by class and by unit, hold buffers by class and stage, and every
 stage's slack in both units.
 
-## Targets and results (release 1.2, run r33)
+## Targets and results (release 1.2, run r33; r34 gave the same figures)
 
 | target | requirement | result | source |
 |---|---|---|---|
@@ -135,7 +139,7 @@ stage's slack in both units.
 | power | release 1.2: at most 31.10 mW outside the memory macros at TT in the workload | 75.78 mW at TT in the workload: clock network 7.88, registers 11.29, logic 9.77, memory macros 46.85 mW (estimate, conservative by about 25 mW, see doc/floorplan.rst), leakage 1.30 mW included; 28.94 mW outside the macros against release 1.1's 34.56 mW (-16.3%) (r33) | sign-off `power`, `scripts/power_breakdown.py` |
 | cells without a load | every cell serves the function | 0 in the final database (r33) | `scripts/check_unloaded.tcl` |
 | hold buffers | release 1.2: at most 2,305 | 2,148 in the final database (2,147 HB4xp67, 1 BUFx2): 1,536 from the tree stage, 109 from global routing, 503 from the ECO, none from placement; by path: functional 839, memory pins 686, scan Q to SI across leaves 431, ports 187, scan Q to SI within a leaf 5, every one bound at FF (r33; release 1.1: 4,610, all BUFx2) | `scripts/hold_buffers.tcl`, `scripts/hold_classes.py` |
-| CI | about 20 minutes | 40.0 minutes (2,400 s, 7 passed) on 704e76c, the flow of release 1.2, at 2 + 3 threads beside r33's layout at 10 threads, in a fresh clone with an empty HOME; 38.0 minutes (2,278 s, 7 passed) on 5dcef68, the flow with the hold buffer removal (its later commits change records, docs and the pending text only), at 3 + 3 threads beside trial r32's sign-off and analyses, in a fresh clone with an empty HOME; 17.4 minutes (1,041 s, 7 passed) on fadfe7c, with the tree stage's regrouping, at the default 6 + 8 threads alone on the machine in a fresh clone with an empty HOME; 17.3 minutes (1,037 s, 7 passed) on f3fe3c6, the flow of release 1.2's candidate r28, at 4 + 6 threads in a fresh clone with an empty HOME, beside trial r29; 22.3 minutes (1,336 s, 7 passed) on 2851249, the flow of release 1.2, at 4 + 6 threads beside trial r27, in a fresh clone with an empty HOME; 20.3 minutes (1,215 s, 7 passed) by `.ci/run` with an empty HOME in a fresh clone of 186f92a, alone on the machine at the default 6 + 8 threads, where the flow lane took 1,152 s and the mutants 823 s; 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
+| CI | about 20 minutes | 21.0 minutes (1,262 s, 7 passed) on 2a6299d, the commit of release 1.2, at 2 + 3 threads beside r34's layout at 10 threads, in a fresh clone with an empty HOME; 40.0 minutes (2,400 s, 7 passed) on 704e76c, the flow of release 1.2, at 2 + 3 threads beside r33's layout at 10 threads, in a fresh clone with an empty HOME; 38.0 minutes (2,278 s, 7 passed) on 5dcef68, the flow with the hold buffer removal (its later commits change records, docs and the pending text only), at 3 + 3 threads beside trial r32's sign-off and analyses, in a fresh clone with an empty HOME; 17.4 minutes (1,041 s, 7 passed) on fadfe7c, with the tree stage's regrouping, at the default 6 + 8 threads alone on the machine in a fresh clone with an empty HOME; 17.3 minutes (1,037 s, 7 passed) on f3fe3c6, the flow of release 1.2's candidate r28, at 4 + 6 threads in a fresh clone with an empty HOME, beside trial r29; 22.3 minutes (1,336 s, 7 passed) on 2851249, the flow of release 1.2, at 4 + 6 threads beside trial r27, in a fresh clone with an empty HOME; 20.3 minutes (1,215 s, 7 passed) by `.ci/run` with an empty HOME in a fresh clone of 186f92a, alone on the machine at the default 6 + 8 threads, where the flow lane took 1,152 s and the mutants 823 s; 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -149,19 +153,20 @@ timing across a hierarchy does not apply.
 Closed at this commit:
 - the specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst), [doc/units.rst](doc/units.rst)), the physical plan ([doc/floorplan.rst](doc/floorplan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)), the verification plan ([doc/verification.rst](doc/verification.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst));
 - the RTL; its changes after the freeze each name the report that asked for them; release 1.2 changed no RTL;
-- the flow from synthesis to GDS with the sign-off modes in every stage, clock gating of enabled registers in synthesis, setup floors for the lane and barycentric pipelines, hold repair with delay cells from the tree on, the removal of hold buffers with slack to spare, the timing ECO as a scripted stage on the routed database, the hand-off views with a check of each, and `make signoff` as one command that builds the views and runs the sign-off command and every own check even when one of them fails, with a summary (r33, one uninterrupted run from a clean checkout, 5 hours 11 minutes at 10 threads);
-- release 1.2's targets (r33): 28.94 mW outside the memory macros against at most 31.10 mW, 2,148 hold buffers against at most 2,305, 79,047 cells against fewer than 87,584, and every target of 1.1 held;
+- the flow from synthesis to GDS with the sign-off modes in every stage, clock gating of enabled registers in synthesis, setup floors for the lane and barycentric pipelines, hold repair with delay cells from the tree on, the removal of hold buffers with slack to spare, the timing ECO as a scripted stage on the routed database, the hand-off views with a check of each, and `make signoff` as one command that builds the views and runs the sign-off command and every own check even when one of them fails, with a summary (r33 and r34, each one uninterrupted run from a clean checkout at 10 threads: 5 hours 11 minutes and 3 hours 0 minutes on two machines);
+- the sign-off of release 1.2: SIGNOFF PASS under `--release` in r34's `make signoff` from a clean checkout of 2a6299d, 30 checks passed with `lock`, `rebuilt` and `record` ([runs/r34_release.rst](runs/r34_release.rst));
+- release 1.2's targets (r33, the same in r34): 28.94 mW outside the memory macros against at most 31.10 mW, 2,148 hold buffers against at most 2,305, 79,047 cells against fewer than 87,584, and every target of 1.1 held;
 - the stage balance of the specification: lane 38.9 ps and barycentric unit 13.8 ps against 80 ps (r33);
 - every cell of the final netlist drives a load (r33, `scripts/check_unloaded.tcl`);
-- on r33's build: setup, hold, slew and capacitance, clock slew, IR drop, DRC, LVS, equivalence, routing, crossings, gate-level simulation, the bench, coverage, mutants and power; `rtl` with two `[[retimed]]` groups;
-- the own checks of r33 but the skew: scan shift through all 24 chains, four-state reset, insertion delay, utilization, Vt mix, stage balance, register fan-out, hold buffer count, cells without a load, throughput and latency;
+- on r33's build and again on r34's: setup, hold, slew and capacitance, clock slew, IR drop, DRC, LVS, equivalence, routing, crossings, gate-level simulation, the bench, coverage, mutants and power; `rtl` with two `[[retimed]]` groups;
+- the own checks of r33 and r34 but the skew: scan shift through all 24 chains, four-state reset, insertion delay, utilization, Vt mix, stage balance, register fan-out, hold buffer count, cells without a load, throughput and latency;
 - the hand-off views of r33's final database (GDS, LEF, SS and FF models, netlist, SPEF, SDC per mode and corner), each with its check passed; the abstract and both models are committed in `views/` and held to the build by sign-off's `rebuilt`.
 
 Open (each with its figure in [signoff/pending](signoff/pending) where it is a target):
 - the clock skew, 59.9 ps in r33 against the plan's 40 ps (release 1.1: 44.7 ps), since the gated subtrees of release 1.2 sit two or three buffer levels below the free registers; a trim of the routed tree in the timing ECO reached 36.0 ps on release 1.1's layout in trial r21 but took most of the setup and hold margin and was not landed ([runs/r20_clock_trim.rst](runs/r20_clock_trim.rst));
 - the floorplan check holds the die of release 1.1 and a starting utilization of at most 54%: the netlist of release 1.2 starts at 51.52% on that die, below the plan's 54%, since clock gating dropped the enable multiplexers;
-- r33's setup slack at SS is only +1.5 ps in func mode, so a change of the flow or its thread count may need the ECO's setup margin again;
-- CI: 40.0 minutes (2,400 s, 7 passed) on 704e76c at 2 + 3 threads beside r33's layout, not timed alone on release 1.2's flow; 17.4 minutes (1,041 s) on fadfe7c alone at the default 6 + 8 threads, within the 20-minute aim; the flow lane through global placement sets the time;
+- r33's and r34's setup slack at SS is only +1.5 ps in func mode, so a change of the flow or its thread count may need the ECO's setup margin again (r34 repeated r33's figures on another machine at the same 10 threads);
+- CI: 21.0 minutes (1,262 s, 7 passed) on 2a6299d at 2 + 3 threads beside r34's layout, over the 20-minute aim and not timed alone on release 1.2's flow; 40.0 minutes (2,400 s) on 704e76c at 2 + 3 threads beside r33's layout on the earlier machine; 17.4 minutes (1,041 s) on fadfe7c alone at the default 6 + 8 threads, within the 20-minute aim; the flow lane through global placement sets the time;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
 ## Tools
