@@ -139,7 +139,7 @@ stage's slack in both units.
 | power | release 1.2: at most 31.10 mW outside the memory macros at TT in the workload | 75.78 mW at TT in the workload: clock network 7.88, registers 11.29, logic 9.77, memory macros 46.85 mW (estimate, conservative by about 25 mW, see doc/floorplan.rst), leakage 1.30 mW included; 28.94 mW outside the macros against release 1.1's 34.56 mW (-16.3%) (r33) | sign-off `power`, `scripts/power_breakdown.py` |
 | cells without a load | every cell serves the function | 0 in the final database (r33) | `scripts/check_unloaded.tcl` |
 | hold buffers | release 1.2: at most 2,305 | 2,148 in the final database (2,147 HB4xp67, 1 BUFx2): 1,536 from the tree stage, 109 from global routing, 503 from the ECO, none from placement; by path: functional 839, memory pins 686, scan Q to SI across leaves 431, ports 187, scan Q to SI within a leaf 5, every one bound at FF (r33; release 1.1: 4,610, all BUFx2) | `scripts/hold_buffers.tcl`, `scripts/hold_classes.py` |
-| CI | about 20 minutes | 21.0 minutes (1,262 s, 7 passed) on 2a6299d, the commit of release 1.2, at 2 + 3 threads beside r34's layout at 10 threads, in a fresh clone with an empty HOME; 40.0 minutes (2,400 s, 7 passed) on 704e76c, the flow of release 1.2, at 2 + 3 threads beside r33's layout at 10 threads, in a fresh clone with an empty HOME; 38.0 minutes (2,278 s, 7 passed) on 5dcef68, the flow with the hold buffer removal (its later commits change records, docs and the pending text only), at 3 + 3 threads beside trial r32's sign-off and analyses, in a fresh clone with an empty HOME; 17.4 minutes (1,041 s, 7 passed) on fadfe7c, with the tree stage's regrouping, at the default 6 + 8 threads alone on the machine in a fresh clone with an empty HOME; 17.3 minutes (1,037 s, 7 passed) on f3fe3c6, the flow of release 1.2's candidate r28, at 4 + 6 threads in a fresh clone with an empty HOME, beside trial r29; 22.3 minutes (1,336 s, 7 passed) on 2851249, the flow of release 1.2, at 4 + 6 threads beside trial r27, in a fresh clone with an empty HOME; 20.3 minutes (1,215 s, 7 passed) by `.ci/run` with an empty HOME in a fresh clone of 186f92a, alone on the machine at the default 6 + 8 threads, where the flow lane took 1,152 s and the mutants 823 s; 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
+| CI | about 20 minutes | 20.1 minutes (1,203 s, 7 passed) on 84e96e1, release 1.2's flow with its sign-off record, alone on the machine at the default 6 + 8 threads in a fresh clone with an empty HOME, where the flow lane took 1,149 s and the mutants 868 s; 21.0 minutes (1,262 s, 7 passed) on 2a6299d, the commit of release 1.2, at 2 + 3 threads beside r34's layout at 10 threads, in a fresh clone with an empty HOME; 40.0 minutes (2,400 s, 7 passed) on 704e76c, the flow of release 1.2, at 2 + 3 threads beside r33's layout at 10 threads, in a fresh clone with an empty HOME; 38.0 minutes (2,278 s, 7 passed) on 5dcef68, the flow with the hold buffer removal (its later commits change records, docs and the pending text only), at 3 + 3 threads beside trial r32's sign-off and analyses, in a fresh clone with an empty HOME; 17.4 minutes (1,041 s, 7 passed) on fadfe7c, with the tree stage's regrouping, at the default 6 + 8 threads alone on the machine in a fresh clone with an empty HOME; 17.3 minutes (1,037 s, 7 passed) on f3fe3c6, the flow of release 1.2's candidate r28, at 4 + 6 threads in a fresh clone with an empty HOME, beside trial r29; 22.3 minutes (1,336 s, 7 passed) on 2851249, the flow of release 1.2, at 4 + 6 threads beside trial r27, in a fresh clone with an empty HOME; 20.3 minutes (1,215 s, 7 passed) by `.ci/run` with an empty HOME in a fresh clone of 186f92a, alone on the machine at the default 6 + 8 threads, where the flow lane took 1,152 s and the mutants 823 s; 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -166,7 +166,7 @@ Open (each with its figure in [signoff/pending](signoff/pending) where it is a t
 - the clock skew, 59.9 ps in r33 against the plan's 40 ps (release 1.1: 44.7 ps), since the gated subtrees of release 1.2 sit two or three buffer levels below the free registers; a trim of the routed tree in the timing ECO reached 36.0 ps on release 1.1's layout in trial r21 but took most of the setup and hold margin and was not landed ([runs/r20_clock_trim.rst](runs/r20_clock_trim.rst));
 - the floorplan check holds the die of release 1.1 and a starting utilization of at most 54%: the netlist of release 1.2 starts at 51.52% on that die, below the plan's 54%, since clock gating dropped the enable multiplexers;
 - r33's and r34's setup slack at SS is only +1.5 ps in func mode, so a change of the flow or its thread count may need the ECO's setup margin again (r34 repeated r33's figures on another machine at the same 10 threads);
-- CI: 21.0 minutes (1,262 s, 7 passed) on 2a6299d at 2 + 3 threads beside r34's layout, over the 20-minute aim and not timed alone on release 1.2's flow; 40.0 minutes (2,400 s) on 704e76c at 2 + 3 threads beside r33's layout on the earlier machine; 17.4 minutes (1,041 s) on fadfe7c alone at the default 6 + 8 threads, within the 20-minute aim; the flow lane through global placement sets the time;
+- CI: 20.1 minutes (1,203 s, 7 passed) on 84e96e1 alone at the default 6 + 8 threads, just over the 20-minute aim; 21.0 minutes (1,262 s) on 2a6299d at 2 + 3 threads beside r34's layout; 40.0 minutes (2,400 s) on 704e76c at 2 + 3 threads beside r33's layout on the earlier machine; 17.4 minutes (1,041 s) on fadfe7c alone at the default 6 + 8 threads, within the 20-minute aim; the flow lane through global placement sets the time;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
 ## Tools
