@@ -204,9 +204,9 @@ arcs is therefore:
 
 Each corner therefore has two models. ``lonavala_tsi_CORNER.lib`` holds the
 late arrivals, and ``lonavala_tsi_CORNER_early.lib`` is the same model with
-each output's arcs lowered by the spread between its late and early arrival
-in the block, and each input's hold arcs raised by what the block's derates
-take from its hold slack. The parent must read the early model as the
+each output's clock-to-output arcs set, at the outputs' load, to the block's
+early arrival at that output, and each input's hold arcs raised by what the
+block's derates take from its hold slack. The parent must read the early model as the
 minimum library of the corner (in OpenSTA, ``read_liberty -min`` or
 ``define_scene -liberty_min``), or an early path through the block reads as
 late as the late one, and hold at the boundary reads up to about 20 ps better
