@@ -377,9 +377,13 @@ can differ by a buffer level. On the placement of r13 the ten copies of the
 lane gate reached their registers from 301 to 344 ps. After the tree is
 built and the SRAM clocks are hung, ``balance_clock_tree``
 (``flow/clock_tree.tcl``) puts a BUFx4 in front of the clock pin of every gate
-copy, and then of every leaf buffer, whose earliest register is more than
-30 ps ahead of the latest register of the tree, where the buffer cannot make
-that part the latest. Run r14 balanced before the SRAM clocks were hung: 60
+copy, and then of every buffer of the tree that drives registers, whose
+earliest register is more than 30 ps ahead of the latest register of the
+tree, where the buffer cannot make any register below that part the latest.
+A buffer of the tree can drive both registers and further buffers, so a
+part's latest arrival counts every register below it, and a delay buffer
+whose part still ends past the latest arrival once the pass is timed is
+taken out again. Run r14 balanced before the SRAM clocks were hung: 60
 buffers took the registers from 281.6-331.2 ps to 294.0-331.2 ps, but the
 SRAM clock buffers then loaded nets two levels above the leaves, and at the
 end of the tree stage the registers spread from 294.5 to 345.2 ps

@@ -343,15 +343,14 @@ proc split_clock_gates {max_sinks} {
 }
 
 # the builder balances each clock gate's subtree on its own and pads the gated against the free
-# branches only coarsely: on the tree of run r13 the ten copies of the lane gate reached their
-# registers from 301 to 344 ps at SS (estimated, clock wires on M5), because four copies took one
-# buffer level fewer than the other six, and the sinks of clk spread over 51 ps against the plan's
-# 40 ps. balance_clock_tree lifts the early parts by delay buffers, first a whole gate's branch in
-# front of its clock pin and then single leaf buffers, while a part's earliest register is more than
-# spread ps ahead of the latest register and the buffer cannot make that part the latest. The latest
-# arrival before balancing is the reference, because a reference that moves with each pass lifted the
-# whole tree by 24 ps in four passes. On the placement of r14, after the memory clocks were hung, the
-# registers went from 281.9-345.9 ps to 309.4-344.3 ps with 188 delay buffers (estimated, SS).
+# branches only coarsely, so that copies of one gate can differ by a buffer level. balance_clock_tree
+# lifts the early parts by delay buffers (BUFx4), first a whole gate's branch in front of its clock pin
+# and then single buffers of the tree, while a part's earliest register is more than spread ps ahead of
+# the latest register and the buffer cannot make any register below that part the latest. The latest
+# arrival before balancing is the reference, because a reference that moves with each pass lifts the
+# whole tree. A buffer of the tree can drive both registers and further buffers, so the latest arrival
+# of a part counts every register below it, not only those on its own net; a delay buffer whose part
+# still ends up past the reference after the pass is timed is taken out again.
 proc insert_clock_delay {iterm name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -366,6 +365,57 @@ proc insert_clock_delay {iterm name} {
   lassign [[$iterm getInst] getLocation] x y
   $buffer setLocation [expr {max(0, $x - [$master getWidth])}] $y
   $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# a delay buffer (BUFx4) in front of the registers that a buffer of the tree drives beside further
+# buffers, placed at their centre
+proc insert_register_delay {part name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set parent [[$part findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$parent getITerms] {
+    set sink_master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm getInst] ne $part && ![string match BUF* $sink_master] && ![string match ICG* $sink_master]} {
+      lappend sinks $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# takes a delay buffer of insert_clock_delay or insert_register_delay out again: its load returns to the buffer's input net
+proc remove_clock_delay {buffer} {
+  set parent [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $parent
+  }
+  odb::dbNet_destroy $net
 }
 
 # the clock gate above a leaf buffer, or "" on the free tree
@@ -388,75 +438,152 @@ proc gate_above {inst} {
   return ""
 }
 
-# earliest and latest late arrival (ps, SS) at the registers of each leaf net of clk, with the leaf's
-# driver and the gate above it
-proc clock_leaves {} {
+# late arrivals (ps, SS) at the registers of clk, by part: for each clock gate, and for each buffer
+# between a register and its gate or the port, the earliest arrival at the registers on the part's
+# own output net, the latest arrival at any register below the part, and the latest at the registers
+# on its own net. A part is keyed by its instance name and holds {earliest latest instance own_latest}.
+proc clock_parts {level} {
   estimate_parasitics -placement
-  set leaves [dict create]
+  set parts [dict create]
   foreach pin [all_registers -clock clk -clock_pins] {
     if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
     set net [[sta::sta_to_db_pin $pin] getNet]
-    set key [$net getName]
-    if {![dict exists $leaves $key]} {
-      set driver [$net getFirstOutput]
-      set driver_inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
-      set gate [expr {$driver_inst eq "" ? "" : [gate_above $driver_inst]}]
-      dict set leaves $key [list $arrival $arrival $driver_inst $gate]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {$level eq "gate"} {
+      set above [gate_above $driver_inst]
+      set chain [expr {$above eq "" ? {} : [list $above]}]
     } else {
-      lassign [dict get $leaves $key] low high driver_inst gate
-      dict set leaves $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] $driver_inst $gate]
+      # the register's own driver first, then every buffer up to the gate or the port
+      set chain {}
+      set inst $driver_inst
+      for {set depth 0} {$depth < 40} {incr depth} {
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          break
+        }
+        lappend chain $inst
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+          break
+        }
+        set up [$input getFirstOutput]
+        if {$up eq "NULL"} {
+          break
+        }
+        set inst [$up getInst]
+      }
+    }
+    set own 1
+    foreach part $chain {
+      set name [$part getName]
+      # only the register's own driver (or its gate) counts it as its earliest and in its own latest
+      set low [expr {$own || $level eq "gate" ? $arrival : 1e9}]
+      set own_high [expr {$own || $level eq "gate" ? $arrival : -1e9}]
+      if {[dict exists $parts $name]} {
+        lassign [dict get $parts $name] part_low part_high part_inst part_own
+        dict set parts $name [list [expr {min($low, $part_low)}] [expr {max($arrival, $part_high)}] $part \
+          [expr {max($own_high, $part_own)}]]
+      } else {
+        dict set parts $name [list $low $arrival $part $own_high]
+      }
+      set own 0
     }
   }
-  return $leaves
+  return $parts
+}
+
+# true when a buffer above the given one, up to its gate or the port, is among the parts to be lifted
+# whole, whose delay buffer then lifts this one too
+proc lifted_above {inst whole} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    if {[dict exists $whole [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# earliest and latest late arrival (ps, SS) at the registers of clk, on the parasitics last estimated
+proc register_span {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 proc balance_clock_tree {spread} {
   set step 30.0
   set count 0
-  set latest ""
+  set undone 0
+  estimate_parasitics -placement
+  lassign [register_span] earliest latest
+  set target [expr {$latest - $spread}]
   foreach level {gate gate gate leaf leaf} {
-    set leaves [clock_leaves]
-    set now_latest [tcl::mathfunc::max {*}[lmap {key value} $leaves {lindex $value 1}]]
-    if {$latest eq ""} {
-      set latest $now_latest
-    }
-    set earliest [tcl::mathfunc::min {*}[lmap {key value} $leaves {lindex $value 0}]]
-    set target [expr {$latest - $spread}]
+    set parts [clock_parts $level]
+    lassign [register_span] earliest now_latest
     puts [format "clk registers %.1f to %.1f ps (%s pass), target earliest %.1f ps" $earliest $now_latest $level $target]
-    set parts [dict create]
-    dict for {key value} $leaves {
-      lassign $value low high driver_inst gate
-      set part [expr {$level eq "gate" ? $gate : $driver_inst}]
-      if {$part eq "" || ($level eq "leaf" && [string match ICG* [[$part getMaster] getName]])} {
+    set lifted {}
+    # parts that a delay buffer in front of them would lift whole
+    set whole [dict create]
+    dict for {name value} $parts {
+      lassign $value low high part own_high
+      if {$low < $target && $high + $step <= $latest} {
+        dict set whole $name 1
+      }
+    }
+    dict for {name value} $parts {
+      lassign $value low high part own_high
+      if {$low >= $target || ($level eq "leaf" && [lifted_above $part $whole])} {
         continue
       }
-      set name [$part getName]
-      if {[dict exists $parts $name]} {
-        lassign [dict get $parts $name] part_low part_high
-        dict set parts $name [list [expr {min($low, $part_low)}] [expr {max($high, $part_high)}] $part]
-      } else {
-        dict set parts $name [list $low $high $part]
-      }
-    }
-    set lifted 0
-    dict for {name value} $parts {
-      lassign $value low high part
-      if {$low < $target && $high + $step <= $latest} {
+      if {$high + $step <= $latest} {
         set pin [expr {$level eq "gate" ? [$part findITerm CLK] : [$part findITerm A]}]
-        insert_clock_delay $pin clkbuf_balance_$count
+        lappend lifted [list $name [insert_clock_delay $pin clkbuf_balance_$count]]
         incr count
-        incr lifted
+      } elseif {$level eq "leaf" && $own_high + $step <= $latest} {
+        # a buffer that also drives later buffers: only the registers on its own net are lifted
+        lappend lifted [list $name [insert_register_delay $part clkbuf_balance_$count]]
+        incr count
       }
     }
-    puts "$level pass: $lifted parts lifted by a delay buffer"
+    # a part whose latest register now lies past the reference gives its delay buffer back
+    set parts [clock_parts $level]
+    set kept 0
+    foreach entry $lifted {
+      lassign $entry name buffer
+      if {[dict exists $parts $name] && [lindex [dict get $parts $name] 1] > $latest} {
+        remove_clock_delay $buffer
+        incr undone
+      } else {
+        incr kept
+      }
+    }
+    puts "$level pass: [llength $lifted] parts lifted by a delay buffer, [expr {[llength $lifted] - $kept}] taken out again"
   }
-  set leaves [clock_leaves]
-  puts [format "clk registers %.1f to %.1f ps after balancing, %d delay buffers" \
-    [tcl::mathfunc::min {*}[lmap {key value} $leaves {lindex $value 0}]] \
-    [tcl::mathfunc::max {*}[lmap {key value} $leaves {lindex $value 1}]] $count]
+  estimate_parasitics -placement
+  lassign [register_span] earliest now_latest
+  puts [format "clk registers %.1f to %.1f ps after balancing, %d delay buffers" $earliest $now_latest [expr {$count - $undone}]]
 }
 
 # the builder pads the branches of the gated subtrees with delaybuf_ cells (named under the gate's
