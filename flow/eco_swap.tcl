@@ -21,7 +21,7 @@ proc master_name {inst} {
 
 # a cell of the clock tree, whose output net the tree builder marked as a clock
 proc drives_clock {inst} {
-  set db_inst [[ord::get_db_block] findInst [get_full_name $inst]]
+  set db_inst [sta::sta_to_db_inst $inst]
   foreach iterm [$db_inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
       return 1
@@ -64,12 +64,62 @@ puts "cells swapped to SLVT: [dict size $swapped]"
 
 # hold
 # a swapped cell also speeds the hold paths through it, so a swap on a hold path that now misses is
-# taken back, and a miss that no swap explains stops the stage
+# taken back. A hold path that misses with no swapped cell on it has a data cell slowed to a higher
+# threshold flavour of the same footprint, the one nearest the path's start whose setup paths keep the
+# margin: in run r37 the ECO's hold repair, on estimates of the nets that it reroutes, left a memory
+# write-data pin at -1.1 ps at FF after its route. Hold paths are brought to hold_margin this way, and
+# a miss that neither explains stops the stage.
+set hold_margin 1.0
+
+# worst setup slack (ps) through a cell's outputs, in both modes at SS
+proc setup_slack_through {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set path_end [lindex [find_timing_paths -path_delay max -through $pin -scenes {func_slow shift_slow} \
+      -sort_by_slack -group_path_count 1] 0]
+    if {$path_end ne ""} {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+    }
+  }
+  return $worst
+}
+
+# the data cells of a path after its launching flop, from the start, that a higher flavour could slow
+proc slower_candidates {path_end swapped} {
+  set candidates {}
+  set data 0
+  foreach pin [[$path_end path] pins] {
+    if {[sta::Pin_is_top_level_port $pin]} {
+      # a path from an input port has no launching flop
+      set data 1
+      continue
+    }
+    set inst [sta::Pin_instance $pin]
+    set master [master_name $inst]
+    if {[regexp {^(SDF|DFF|fakeram)} $master]} {
+      set data 1
+      continue
+    }
+    if {!$data || ![sta::Pin_is_driver $pin]} continue
+    if {[regexp {^(HB|SDF|DFF|ICG)} $master] || [drives_clock $inst]} continue
+    if {[dict exists $swapped [get_full_name $inst]]} continue
+    if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+      lappend candidates $inst [list ${base}_ASAP7_75t_R ${base}_ASAP7_75t_L]
+    } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+      lappend candidates $inst [list ${base}_ASAP7_75t_R]
+    }
+  }
+  return $candidates
+}
+
+set slowed {}
 for {set round 0} {$round < 100} {incr round} {
   set path_end [lindex [find_timing_paths -path_delay min -scenes {func_fast shift_fast} -sort_by_slack -group_path_count 1] 0]
-  if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= 0} {
+  if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $hold_margin} {
     break
   }
+  set slack [sta::time_sta_ui [$path_end slack]]
+  set endpoint [get_full_name [$path_end pin]]
   set reverted 0
   foreach pin [[$path_end path] pins] {
     if {[sta::Pin_is_top_level_port $pin]} continue
@@ -81,11 +131,32 @@ for {set round 0} {$round < 100} {incr round} {
       incr reverted
     }
   }
-  if {!$reverted} {
-    puts "eco_swap: hold misses at [get_full_name [$path_end pin]] with no swapped cell on its path"
+  if {$reverted} continue
+  set done 0
+  foreach {inst targets} [slower_candidates $path_end $swapped] {
+    set old [master_name $inst]
+    foreach target $targets {
+      replace_cell $inst [lindex [get_lib_cells */$target] 0]
+      if {[setup_slack_through $inst] >= $margin} {
+        dict set slowed [get_full_name $inst] [list $old $target]
+        puts [format "slowed %s %s -> %s for hold at %s (%.1f ps)" [get_full_name $inst] $old $target $endpoint $slack]
+        set done 1
+        break
+      }
+      replace_cell $inst [lindex [get_lib_cells */$old] 0]
+    }
+    if {$done} break
+  }
+  if {$done} continue
+  if {$slack < 0} {
+    puts "eco_swap: hold misses at $endpoint with no swapped cell on its path and no cell of it that can be slowed"
     exit 1
   }
+  puts [format "eco_swap: hold at %s is %.1f ps, under the %.1f ps margin, and no cell of its path can be slowed" \
+    $endpoint $slack $hold_margin]
+  break
 }
+puts "cells slowed for hold: [dict size $slowed]"
 puts "cells left swapped: [dict size $swapped]"
 foreach name [lsort [dict keys $swapped]] {
   lassign [dict get $swapped $name] inst old
