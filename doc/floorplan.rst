@@ -740,23 +740,21 @@ if any of them failed. The placed checks run there on the routed
 database before fill, whose fillers would count into the utilization, and the
 clock check on the final database.
 
-.. list-table:: Own checks, run r33 (release 1.2)
+.. list-table:: Own checks, run r37 (release 1.3)
    :header-rows: 1
 
    * - script
      - result
    * - ``scripts/check_floorplan.tcl``
-     - pass, utilization as under `Outline`_
+     - pass, starting utilization 51.30%, placed 56.10%
    * - ``scripts/check_vt.tcl``
-     - pass, SLVT 22.3% of 79,047 cells (release 1.1: 22.9% of 87,584)
+     - pass, SLVT 21.4% of 78,094 cells
    * - ``scripts/check_fanout.tcl``
-     - pass, at most 27 sinks in ``tsi_lane`` and 22 in ``tsi_bary``
+     - pass, at most 28 sinks into ``tsi_lane`` and 24 into ``tsi_bary``
    * - ``scripts/check_balance.tcl``
-     - pass, lane stages within 38.9 ps, barycentric stages within 13.8 ps
-       (release 1.1: 40.4 ps and 23.7 ps)
+     - pass, lane stages within 34.1 ps, barycentric stages within 16.7 ps
    * - ``scripts/check_clock.tcl``
-     - fail on the skew, 59.9 ps; insertion delay 346.0 ps (release 1.1:
-       44.7 ps and 336.2 ps)
+     - fail on the skew, 56.0 ps; insertion delay 342.0 ps
    * - ``scripts/check_unloaded.tcl``
      - pass, no cell without a load
 
@@ -878,15 +876,20 @@ where the detailed router took 41.2 minutes for 89,047 nets. If it stops with
 DRT-1231, a pin without an access point, the second attempt routes only the
 nets of the changed cells. The stage writes ``5_3_eco.odb``.
 
-The ECO repairs setup on estimates of the nets that it changes, and the
-extraction after its route can still find a miss. Two further stages take
-such misses without moving a cell or a wire. ``flow/eco_extract.tcl`` writes
+The ECO repairs setup and hold on estimates of the nets that it changes,
+and the extraction after its route can still find a miss. Two further
+stages take such misses without moving a cell or a wire. ``flow/eco_extract.tcl`` writes
 the SPEF of ``5_3_eco.odb`` in a session of its own, and
 ``flow/eco_swap.tcl`` swaps the data cells of the worst setup path at SS,
 after its launching flop, to their SLVT twins, which have the same footprint
 and pins, until no path misses 5 ps. Clock tree cells, delay cells, flops and
 clock gates are left alone, and a swap is taken back where hold at FF would
-then miss. In run r35 it swapped 7 cells on the path from
+then miss. A hold path at FF under 1 ps with no swapped cell on it has the
+data cell nearest its start, whose setup paths keep the 5 ps margin, swapped
+to RVT (or LVT) of the same footprint instead; a miss that neither explains
+stops the stage. In run r37 the ECO's route left a memory write-data pin at
+-1.1 ps of hold, and one BUFx2 taken from LVT to RVT brought it to +1.4 ps.
+In run r35 it swapped 7 cells on the path from
 ``u_bary/pick_last`` into the enable of ``u_tile_scan/row_gate``, which read
 -10.6 ps after the ECO's route, and setup at SS read +8.1 ps on that
 extraction. The stage writes ``5_4_eco_swap.odb``, which the final stage

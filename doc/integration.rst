@@ -9,11 +9,12 @@ block's boundary: pins, port budgets, clocks, resets, scan, supply, layers and
 power. What happens at the ports cycle by cycle is in :doc:`interface`, and
 the physical plan behind the figures is in :doc:`floorplan`.
 
-Figures marked *run r35* come from run r35, which built release 1.3 on the
-flow and RTL of 11ae394 and finished it with the threshold swap of 1afbbba
-(``runs/r35_release.rst``); the views in ``views/`` are r35's. Figures marked
-*run r33* come from run r33, the ``make signoff`` of release 1.2
-(``runs/r33_release.rst``), and were not taken again for release 1.3. The
+Figures marked *run r37* come from run r37, which built release 1.3 from a
+clean checkout (``runs/r37_release.rst``); the views in ``views/`` are r37's.
+Figures marked *run r35* come from release 1.3's first layout, r35
+(``runs/r35_release.rst``). Figures marked *run r33* come from run r33, the
+``make signoff`` of release 1.2 (``runs/r33_release.rst``), and were not
+taken again for release 1.3. The
 pins, die and port budgets are the same in both releases.
 
 Views
@@ -234,7 +235,7 @@ variation of their own. A positive difference there is slack that the model
 shows and the block does not have, and the parent must keep that much slack
 on the path, or time the boundary flat with the block's netlist and SPEF.
 
-.. list-table:: Model slack minus the block's own slack, run r35, early models as the minimum library
+.. list-table:: Model slack minus the block's own slack, run r37, early models as the minimum library
    :header-rows: 1
 
    * - corner
@@ -244,39 +245,39 @@ on the path, or time the boundary flat with the block's netlist and SPEF.
    * - SS
      - input to register, setup
      - 0.0 ps
-     - +22.3 ps (not judged)
+     - +30.7 ps (not judged)
    * - SS
      - input to register, hold
-     - -32.2 ps
-     - -13.4 ps
+     - -33.4 ps
+     - -13.5 ps
    * - SS
      - register to output, late
-     - -21.4 ps
-     - -24.0 ps (not judged)
+     - -21.1 ps
+     - -22.1 ps (not judged)
    * - SS
      - register to output, early
-     - +0.6 ps
-     - +0.6 ps
+     - +0.8 ps
+     - +0.8 ps
    * - FF
      - input to register, setup
      - 0.0 ps
-     - +12.8 ps (not judged)
+     - +17.4 ps (not judged)
    * - FF
      - input to register, hold
-     - -21.0 ps
-     - -9.1 ps
+     - -22.6 ps
+     - -8.6 ps
    * - FF
      - register to output, late
-     - -11.2 ps
-     - -11.8 ps (not judged)
+     - -11.1 ps
+     - -11.7 ps (not judged)
    * - FF
      - register to output, early
-     - +0.4 ps
-     - +0.3 ps
+     - +0.5 ps
+     - +0.5 ps
 
 With the late model alone read for both early and late paths, as the models
-of release 1.2 were delivered, the check fails at both corners on r35's
-database: the early output path shows +41.2 ps (SS) and +23.0 ps (FF) over
+of release 1.2 were delivered, the check failed at both corners on r35's
+database: the early output path showed +41.2 ps (SS) and +23.0 ps (FF) over
 the block, and the derated input hold +18.8 ps and +11.8 ps.
 
 Clocks
@@ -296,7 +297,7 @@ the mean arrival at the registers, midway between early and late, from which
 the port budgets count. ``make handoff`` prints them in the logs of the model
 sessions.
 
-.. list-table:: Clock arrival, extracted, run r33
+.. list-table:: Clock arrival, extracted, run r37
    :header-rows: 1
 
    * - clock
@@ -307,35 +308,35 @@ sessions.
      - mean for the port budgets
    * - ``clk``
      - SS
-     - 276.6 ps
-     - 336.5 ps
-     - 59.9 ps
-     - 293.3 ps
+     - 276.5 ps
+     - 332.5 ps
+     - 56.0 ps
+     - 281.9 ps
    * - ``clk``
      - FF
-     - 176.5 ps
-     - 223.0 ps
-     - 46.5 ps
-     - 190.9 ps
+     - 177.3 ps
+     - 226.7 ps
+     - 49.4 ps
+     - 183.8 ps
    * - ``ring_clk``
      - SS
-     - 114.2 ps
-     - 138.3 ps
-     - 24.1 ps
-     - 113.8 ps
+     - 114.6 ps
+     - 139.2 ps
+     - 24.6 ps
+     - 114.4 ps
    * - ``ring_clk``
      - FF
-     - 73.9 ps
-     - 87.3 ps
-     - 13.4 ps
-     - 73.5 ps
+     - 74.3 ps
+     - 88.3 ps
+     - 14.0 ps
+     - 74.3 ps
 
 These arrivals are timed as in the models, without a driving cell on the
 clock pin. The block's own clock check (``scripts/check_clock.tcl``) times
 ``clk`` with the ``BUFx2_ASAP7_75t_L`` driver of the block's constraints and
-gives, at SS in run r33, the latest sink at 346.0 ps and a skew of 59.9 ps,
-against the 40 ps target (release 1.1, run r18: 336.2 ps and 44.7 ps). The
-eight memory clock pins lie between 308.2 and 332.0 ps there.
+gives, at SS in run r37, the latest sink at 342.0 ps and a skew of 56.0 ps,
+against the 40 ps target. The eight memory clock pins lie between 294.0 and
+317.0 ps there.
 
 Ring clock and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -411,7 +411,28 @@ apply from global and detailed routing on.
      - drc passed; 0 router violations
      - 11,637 (56.12%)
      - :doc:`r35_release`
+   * - r36
+     - 11ae394 (r35's placement), tree stage of e92c961
+     - trial: ``flow/cts.tcl`` on r35's placement, first with part of the balancing change and then with all of it; stopped at the tree
+     - +0.1 at SS after the tree's repair (flow, estimated)
+     - 0
+     - +5.0 at FF (flow, estimated)
+     -
+     -
+     -
+     - :doc:`r37_release`
+   * - r37
+     - 35b65d8 (release 1.3's RTL), flow of e92c961 and 93bd410, views of 910ee51
+     - ``make handoff`` at 10 threads of a clean checkout of e92c961 to the ECO's extraction, of 93bd410 from the threshold swap on, then ``make signoff`` of 910ee51 with ``--release``; SIGNOFF PASS (30 passed); own clock check failed on the skew (56.0 ps; insertion 342.0 ps)
+     - +9.4 at SS (sign-off)
+     - 0
+     - +1.4 at FF (sign-off)
+     - 0
+     - drc passed; 0 router violations
+     - 11,629 (56.10%)
+     - :doc:`r37_release`
 
 ``signoff.csv`` holds the figures of run r35 after its threshold swap, as written by
-``signoff run --record`` in its sign-off step (release 1.3); no release run has compared
-them yet. Before it, those of r33, which r34's release run compared and found equal.
+``signoff run --record`` in its sign-off step; r37's release run compared its own
+figures with them and found each within 2%. Before it, those of r33, which r34's
+release run compared and found equal.

@@ -9,33 +9,28 @@ one rounding and widened to FP32. It is one flat ASAP7 hard macro,
 `lonavala_tsi`, clocked at 1.1 GHz (909 ps), with six 256x32 and two 64x256
 SRAM macros and two interpolation lanes.
 
-![routed layout, run r35](runs/r35_route.png)
+![routed layout, run r37](runs/r37_route.png)
 
-The picture is the routed and filled layout of run r35 after its ECO: cells
+The picture is the routed and filled layout of run r37 after its ECO: cells
 by threshold flavour (LVT blue, RVT green, SLVT red), the record store in the
 north corners, the coefficient banks in the south corners and the M9 supply
 straps.
 
-**Status.** Release 1.3 (the commit that records run r35) signs off:
-**SIGNOFF PASS**, 29 checks passed, in the sign-off step of r35's `make
-signoff THREADS=10 signoff_args=--record` (`lock`, `rebuilt` 5 of 5 with the
-early models, `equiv`, `rtl` and every layout check; `record` wrote
-[runs/signoff.csv](runs/signoff.csv)). It mends the ports and models of
-release 1.2 on the same die and pins: `tri_ready` and `quad_valid` are low at
-the edge at which the core reset acts, the lanes' select registers drive at
-most 32 sinks, and each corner has an early timing model. Run r35's layout
-was built in one clone, and its build folder was shared for two hours with a
-`make` of an earlier commit that had not been stopped; its stage chain is its
-own and equivalence passes, as
-[runs/r35_release.rst](runs/r35_release.rst) explains. Setup is met by 8.1 ps
-at SS in func mode after the threshold swap that follows the ECO, hold by
-3.5 ps at FF. The own clock check fails: the insertion delay of 352.2 ps
-misses the specification's 350 ps by 2.2 ps, and the clock skew of 66.8 ps
-the plan's 40 ps ([signoff/pending](signoff/pending)), so `make signoff`
-exited non-zero on that check alone. No `--release` run has been made on
-r35's build yet. Release 1.2 (2a6299d) and 1.1 (317dd59) stay buildable from
-their commits. Every figure names the run that gave it;
-[runs/runs.rst](runs/runs.rst) gives each run's commit.
+**Status.** Release 1.3 is **not signed off**. Its layout, run r37, gives
+**SIGNOFF PASS**, 30 checks passed, in a sign-off step with `--release`
+(`lock`, `rebuilt` 5 of 5, `record` against
+[runs/signoff.csv](runs/signoff.csv), `equiv`, `rtl` and every layout
+check), and meets every target of the specification, the insertion delay
+included (342.0 ps against 350 ps). One own check fails: the clock skew of
+56.0 ps against the plan's 40 ps, which releases 1.1 (44.7 ps) and 1.2
+(59.9 ps) missed too ([signoff/pending](signoff/pending)). r37 was made in
+a clean checkout, but not by one command of one commit: the stages up to the
+ECO's extraction come from e92c961, the threshold swap and everything after
+it from 93bd410, and the sign-off from 910ee51, in the same clone
+([runs/r37_release.rst](runs/r37_release.rst)). Setup is met by 9.4 ps at SS
+in func mode and hold by 1.4 ps at FF. Release 1.2 (2a6299d) and 1.1
+(317dd59) stay buildable from their commits. Every figure names the run that
+gave it; [runs/runs.rst](runs/runs.rst) gives each run's commit.
 
 ## Releases
 
@@ -44,7 +39,7 @@ its commit.
 
 | version | commit | run | verdict | what changed |
 |---|---|---|---|---|
-| 1.3 | this commit (RTL of 35b65d8, flow of 1afbbba and a890f90, views of r35 committed in adb9f50) | r35: layout by `make gds` of 11ae394 and of 1afbbba (threshold swap) in one clone, then `make signoff` with `--record` of this flow | SIGNOFF PASS (29 passed with lock, rebuilt 5 of 5 and rtl; record written, not compared); no `--release` run yet | `tri_ready` and `quad_valid` gated by the synchronized core reset; eight copies of each lane select, kept apart from `parity` and `half`, and the fan-out check widened to registers whose sinks lie mostly in the lanes or the barycentric unit; early timing models and a model check that judges early outputs and derated input hold; threshold swap after the ECO's route |
+| 1.3 | this commit (RTL of 35b65d8, flow of 93bd410, views of r37 committed in 910ee51) | r37: `make handoff` of a clean checkout of e92c961 up to the ECO's extraction, of 93bd410 from the threshold swap on, then `make signoff` of 910ee51 with `--release` in its sign-off step, all in one clone | SIGNOFF PASS (r37 release run: 30 passed with lock, rebuilt 5 of 5, rtl and record). Not signed off: the own clock check fails on the plan's skew target (56.0 ps against 40 ps); every target of the specification met | `tri_ready` and `quad_valid` gated by the synchronized core reset; eight copies of each lane select, kept apart from `parity` and `half`, and the fan-out check widened to registers whose sinks lie mostly in the lanes or the barycentric unit; early timing models and a model check that judges early outputs and derated input hold; the tree's balancing judges each part by every register below it; a threshold swap after the ECO's route for the last setup and hold misses |
 | 1.0 | 7b75d1e (the README of a8cfa69 with the CI figure) | r16 on 81754f9, release run on its build | SIGNOFF PASS (30 passed with lock, rebuilt and record). Not accepted: the lane's stage spread was 136.1 ps against 80 ps | first complete block |
 | 1.2 | 2a6299d (RTL of 35f3831, flow of dfdd119, views of r33 committed in 56cef16) | r33, one `make signoff` of 704e76c from a clean checkout; r34, one `make signoff` of 2a6299d from a clean checkout with `--release` in its sign-off step, every figure equal to r33's | SIGNOFF PASS (r34 release run: 30 passed with lock, rebuilt, rtl and record). r33 in-run: SIGNOFF FAIL (28 passed; only `rebuilt` failed, against 1.1's models in `views/`); r33's release run was cut off with its machine | power outside the memories 28.94 mW against 34.56 mW (-16.3%), 2,148 hold buffers against 4,610, 79,047 cells against 87,584: clock gating of enabled registers in synthesis, hold repair with delay cells from the tree on only, scan order by clock arrival, tree without the builder's padding, stray registers regrouped to a nearer leaf, hold buffers with slack to spare removed before the later hold repairs, ECO margins for setup, slew and capacitance, cells without a load removed; RTL and bench unchanged |
 | 1.1 | 317dd59 (RTL of 35f3831, views of 0259380) | r18 (RTL of 35f3831, flow of 2b602cf), release run on its build; r19, one `make signoff` of 317dd59 from a clean checkout, identical to r18, and the release run on its build | SIGNOFF PASS (r18 release run and r19 release run: 30 passed with lock, rebuilt, rtl and record; r19 in-run: 29 passed). Accepted: every target of the specification met, balance and latency included; the plan's skew target is missed | the lane's alignment shifts by 1 to 8 moved from s4 into s3; every cell of the netlist drives a load (397 cells without one in the final netlist of r16); the flow repairs the lane and barycentric pipelines to a setup floor; `make signoff` builds the views as one of its checks |
@@ -55,15 +50,17 @@ of the specification, the balance and latency checks included (r18, rebuilt
 by r19), so it is accepted. The clock skew of 44.7 ps misses only the plan's
 own target of 40 ps. Release 1.2 (r33, rebuilt and signed off by r34) meets the same targets and release
 1.2's own targets for power, hold buffers and cells; its clock skew of
-59.9 ps misses the plan's 40 ps by more than 1.1's did (signoff/pending). Release 1.3 (r35) signs off, but its insertion delay of 352.2 ps misses
-the specification's 350 ps by 2.2 ps, so it does not meet every target, and
-its clock skew of 66.8 ps misses the plan's 40 ps (signoff/pending).
+59.9 ps misses the plan's 40 ps by more than 1.1's did (signoff/pending).
+Release 1.3 (r37) meets every target of the specification, its insertion
+delay of 342.0 ps included, and its clock skew of 56.0 ps misses the plan's
+40 ps (signoff/pending). Since the project's own clock check fails on that
+skew, release 1.3 is not signed off.
 
 ## Release 1.3
 
 Release 1.3 mends the ports and models of release 1.2 on the same die and
-pins, with one new layout, run r35
-([runs/r35_release.rst](runs/r35_release.rst)):
+pins, with one new layout, run r37
+([runs/r37_release.rst](runs/r37_release.rst)):
 
 - `tri_ready` and `quad_valid` are each their flop ANDed with the
   synchronized core reset, so that no beat or descriptor is taken at the
@@ -81,8 +78,15 @@ pins, with one new layout, run r35
   `scripts/check_model.tcl` fails on early output or derated input hold
   slack that a model shows over the block's
   ([doc/integration.rst](doc/integration.rst), Timing models);
+- the tree stage's balancing judges each part of the tree by every register
+  below it, and takes back a delay buffer that makes a part the latest
+  (`flow/clock_tree.tcl`). Release 1.3's first layout, r35, had lifted a
+  whole subtree of `u_setup_attr` through a buffer that drove one early
+  register beside three leaf buffers, and read 352.2 ps of insertion delay
+  ([runs/r35_release.rst](runs/r35_release.rst));
 - a threshold swap stage after the ECO's route takes the last setup misses
-  with SLVT cells of the same footprint (`flow/eco_swap.tcl`).
+  with SLVT cells of the same footprint, and the last hold misses by slowing
+  a data cell to RVT or LVT of the same footprint (`flow/eco_swap.tcl`).
 
 ## Release 1.2
 
@@ -130,37 +134,37 @@ those of 1.1. The candidates before it, r26, r28 and r31, did not sign off
 r18: power by class and by unit, hold buffers by class and stage, and every
 stage's slack in both units.
 
-## Targets and results (release 1.3, run r35)
+## Targets and results (release 1.3, run r37)
 
 | target | requirement | result | source |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | +8.1 ps at SS in func mode, TNS 0, after the threshold swap (-10.6 ps after the ECO's route, into the enable of `u_tile_scan/row_gate`); +225.4 ps at TT, +273.9 ps at FF; shift +5,612 ps at SS, TNS 0 (r35; release 1.2: +1.5 ps) | sign-off `slack` |
-| hold | met at FF, 10 ps uncertainty | +3.5 ps at FF in both modes, +13.8 ps at TT, +24.6 ps at SS (r35; release 1.2: +6.1 ps at FF) | sign-off `slack` |
-| ring clock | 4 ns, asynchronous | met in both modes (r35) | sign-off `slack` |
-| core insertion delay | at most 350 ps at SS, every sink | **352.2 ps, miss by 2.2 ps**, at SS, extracted, at `u_setup_attr/cw_data[10]` (r35, `scripts/check_clock.tcl`; release 1.2: 346.0 ps); sign-off's mean arrival 288.4 ps | `scripts/check_clock.tcl` |
-| clock skew | 40 ps (the plan's target) | 66.8 ps at SS, extracted, late arrivals, 285.4 to 352.2 ps (r35, **miss**; release 1.2: 59.9 ps); sign-off's own `clock_skew` figure is 60.4 ps | `scripts/check_clock.tcl` |
-| clock slew | at most 60 ps at TT on every clock pin | 50.8 ps (r35; release 1.2: 46.9 ps) | sign-off `clocks` |
-| port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | met; port-register skew 38.4 ps against 45.5 ps at SS (`constrained`, `sdc`, `clocks` pass, r35) | sign-off |
-| throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) in the bench run `workload` (r35) | sign-off `bench` |
-| latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0, in every bench run (r35) | sign-off `bench`, `goals` |
-| stage balance | each stage within 80 ps of the worst, lane and barycentric unit, routed at SS | lane 31.2 ps, barycentric unit 15.1 ps, extracted (r35; release 1.2: 38.9 ps and 13.8 ps) | `scripts/check_balance.tcl` |
-| register fan-out | at most 32 in the lane and barycentric pipelines | 28 into the lanes, 24 into the barycentric unit, counting every register with most of its sinks there, the select copies of `tsi_issue` included (r35; release 1.2's check saw only registers inside the units and read 27 and 22, while its selects drove up to 103 sinks) | `scripts/check_fanout.tcl` |
-| modes | functional and scan shift at 100 MHz | both timed by sign-off at SS, TT and FF (r35), and by the flow at SS and FF in every stage | sign-off, flow |
-| full scan | every flop in a chain | 24 chains of 11,602 scan flops; shift simulation on the final netlist 24 of 24 passed (r35) | `scripts/scan_shift.sh` |
-| reset | no control output unknown after reset; no port takes a transfer while the logic behind it is in reset | 267 samples, 0 unknown (r35); the bench run `resets` checks `tri_ready` and `quad_valid` low from the third `clk` edge after `rst_n` falls and `vary_valid` from the fourth, and passes | `scripts/xcheck.sh`, sign-off `bench` |
-| outline | about 1.5:1 at 54% starting utilization | die fixed at 216.432 x 146.880 um (31,790 um2, aspect 1.474), as in release 1.1; starting utilization 51.30%, placed 56.12% (r35) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
-| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 (`routing` passes, r35); the grid also has straps on M5 to M7 below the M8 and M9 mesh | sign-off `routing` |
-| static IR drop | under 3% per rail | 1.28% (8.95 mV), the worse rail (r35; release 1.2: VDD 1.30%, VSS 1.33%) | sign-off `ir` |
-| DRC | no class of error beyond a stock block's | `drc` passes, 0 violations; 0 router violations (r35) | sign-off `drc` |
-| LVS | clean | pass (r35) | sign-off `lvs` |
-| Vt mix | SLVT at most 35% of cells | 21.5% of 78,077 cells: 17,909 LVT, 43,408 RVT, 16,760 SLVT (r35) | `scripts/check_vt.tcl` |
-| size | about 50,000 cells (locked limit 100,000) | 76,947 synthesized cells, 11,602 registers; 78,077 placed cells in the final database (r35; release 1.2: 77,716 and 79,047) | sign-off `size` |
-| coverage | 90% of lines and branches | 99.62% of lines, 98.15% of branches (r35) | sign-off `coverage` |
-| mutants | 26 of 30 and 14 of 20 | 100% and 95% of the control mutants (r35) | sign-off `mutants` |
-| power | release 1.2: at most 31.10 mW outside the memory macros at TT in the workload | 75.71 mW at TT in the workload: clock network 7.80, registers 11.34, logic 9.73, memory macros 46.84 mW (estimate), leakage 1.29 mW included; 28.87 mW outside the macros (r35; release 1.2: 28.94 mW); the split by class and unit was not run for r35 | sign-off `power` |
-| cells without a load | every cell serves the function | 0 in the final database (r35) | `scripts/check_unloaded.tcl` |
-| hold buffers | release 1.2: at most 2,305 | 1,957 in the final database (r35; release 1.2: 2,148); the split by path and stage was not run for r35 | `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | 28.0 minutes (1,681 s, 7 passed) on adb9f50, release 1.3's flow and views, at 2 + 3 threads beside r35's sign-off, in a fresh clone with an empty HOME; 36.1 minutes (2,167 s, 7 passed) on 35b65d8 at 2 + 3 threads beside r35's layout; b9c466e failed its four-state reset step (Icarus does not read the packed-array parameter that 7fa4478 had put in `tsi_lane`), mended in 682d084; 20.1 minutes (1,203 s, 7 passed) on 84e96e1, release 1.2's flow with its sign-off record, alone on the machine at the default 6 + 8 threads in a fresh clone with an empty HOME, where the flow lane took 1,149 s and the mutants 868 s; 21.0 minutes (1,262 s, 7 passed) on 2a6299d, the commit of release 1.2, at 2 + 3 threads beside r34's layout at 10 threads, in a fresh clone with an empty HOME; 40.0 minutes (2,400 s, 7 passed) on 704e76c, the flow of release 1.2, at 2 + 3 threads beside r33's layout at 10 threads, in a fresh clone with an empty HOME; 38.0 minutes (2,278 s, 7 passed) on 5dcef68, the flow with the hold buffer removal (its later commits change records, docs and the pending text only), at 3 + 3 threads beside trial r32's sign-off and analyses, in a fresh clone with an empty HOME; 17.4 minutes (1,041 s, 7 passed) on fadfe7c, with the tree stage's regrouping, at the default 6 + 8 threads alone on the machine in a fresh clone with an empty HOME; 17.3 minutes (1,037 s, 7 passed) on f3fe3c6, the flow of release 1.2's candidate r28, at 4 + 6 threads in a fresh clone with an empty HOME, beside trial r29; 22.3 minutes (1,336 s, 7 passed) on 2851249, the flow of release 1.2, at 4 + 6 threads beside trial r27, in a fresh clone with an empty HOME; 20.3 minutes (1,215 s, 7 passed) by `.ci/run` with an empty HOME in a fresh clone of 186f92a, alone on the machine at the default 6 + 8 threads, where the flow lane took 1,152 s and the mutants 823 s; 24 minutes (1,459 s, 7 passed) in the CI run of the landing of 317dd59; 29 minutes (1,760 s, 7 passed) on a fresh clone of 181ea5e at 3 + 4 threads beside the release run at 14 threads; 35 minutes (2,126 s) on 35f3831 at 3 + 2 threads beside r18; 28 minutes (1,703 s) on a8cfa69 alone on the machine at the default 6 + 8 threads, where global placement took about 1,220 s | `.ci/run` |
+| core clock, setup | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | +9.4 ps at SS in func mode, TNS 0 (the threshold swap swapped no cell to SLVT); +177.3 ps at TT, +254.0 ps at FF; shift +5,601.6 ps at SS (r37; r35: +8.1 ps) | sign-off `slack` |
+| hold | met at FF, 10 ps uncertainty | +1.4 ps at FF in both modes, after the threshold swap slowed one cell (-1.1 ps after the ECO's route, at a memory write-data pin); +15.4 ps at TT, +27.8 ps at SS (r37; r35: +3.5 ps at FF) | sign-off `slack` |
+| ring clock | 4 ns, asynchronous | met in both modes (r37) | sign-off `slack` |
+| core insertion delay | at most 350 ps at SS, every sink | 342.0 ps at SS, extracted, at `u_input/port_data[115]` (r37, `scripts/check_clock.tcl`; r35: 352.2 ps, release 1.2: 346.0 ps); sign-off's mean arrival 290.3 ps | `scripts/check_clock.tcl` |
+| clock skew | 40 ps (the plan's target) | 56.0 ps at SS, extracted, late arrivals, 286.0 to 342.0 ps (r37, **miss**; r35: 66.8 ps, release 1.2: 59.9 ps); sign-off's own `clock_skew` figure is 47.5 ps | `scripts/check_clock.tcl` |
+| clock slew | at most 60 ps at TT on every clock pin | 58.1 ps at `u_setup_attr/s1_big[0][20]` (r37; r35: 50.8 ps) | sign-off `clocks` |
+| port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | met; port-register skew 24.8 ps against 45.5 ps at SS (`constrained`, `sdc`, `clocks` pass, r37) | sign-off |
+| throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) in the bench run `workload` (r37) | sign-off `bench` |
+| latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0, in every bench run (r37) | sign-off `bench`, `goals` |
+| stage balance | each stage within 80 ps of the worst, lane and barycentric unit, routed at SS | lane 34.1 ps, barycentric unit 16.7 ps, extracted (r37) | `scripts/check_balance.tcl` |
+| register fan-out | at most 32 in the lane and barycentric pipelines | 28 into the lanes, 24 into the barycentric unit, counting every register with most of its sinks there, the select copies of `tsi_issue` included (r37) | `scripts/check_fanout.tcl` |
+| modes | functional and scan shift at 100 MHz | both timed by sign-off at SS, TT and FF (r37), and by the flow at SS and FF in every stage | sign-off, flow |
+| full scan | every flop in a chain | 24 chains of 11,602 scan flops; shift simulation on the final netlist 24 of 24 passed (r37) | `scripts/scan_shift.sh` |
+| reset | no control output unknown after reset; no port takes a transfer while the logic behind it is in reset | 267 samples, 0 unknown (r37); the bench run `resets` checks `tri_ready` and `quad_valid` low from the third `clk` edge after `rst_n` falls and `vary_valid` from the fourth, and passes | `scripts/xcheck.sh`, sign-off `bench` |
+| outline | about 1.5:1 at 54% starting utilization | die fixed at 216.432 x 146.880 um (31,790 um2, aspect 1.474), as in release 1.1; starting utilization 51.30%, placed 56.10% (r37) | `flow/floorplan.tcl`, `scripts/check_floorplan.tcl` |
+| layers | signals M1 to M7, power on M8 and M9 | signals on M2 to M7 (`routing` passes, r37); the grid also has straps on M5 to M7 below the M8 and M9 mesh | sign-off `routing` |
+| static IR drop | under 3% per rail | 1.26% (8.85 mV), the worse rail (r37) | sign-off `ir` |
+| DRC | no class of error beyond a stock block's | `drc` passes, 0 violations; 0 router violations (r37) | sign-off `drc` |
+| LVS | clean | pass (r37) | sign-off `lvs` |
+| Vt mix | SLVT at most 35% of cells | 21.4% of 78,094 cells: 17,975 LVT, 43,397 RVT, 16,722 SLVT (r37) | `scripts/check_vt.tcl` |
+| size | about 50,000 cells (locked limit 100,000) | 76,947 synthesized cells, 11,602 registers; 78,094 placed cells in the final database (r37) | sign-off `size` |
+| coverage | 90% of lines and branches | 99.62% of lines, 98.15% of branches (r37) | sign-off `coverage` |
+| mutants | 26 of 30 and 14 of 20 | 100% and 95% of the control mutants (r37) | sign-off `mutants` |
+| power | release 1.2: at most 31.10 mW outside the memory macros at TT in the workload | 75.57 mW at TT in the workload: clock network 7.82, registers 11.27, logic 9.64, memory macros 46.84 mW (estimate), leakage 1.29 mW included; 28.73 mW outside the macros (r37; release 1.2: 28.94 mW); the split by class and unit was not run for r37 | sign-off `power` |
+| cells without a load | every cell serves the function | 0 in the final database (r37) | `scripts/check_unloaded.tcl` |
+| hold buffers | release 1.2: at most 2,305 | 1,995 in the final database (r37; release 1.2: 2,148); the split by path and stage was not run for r37 | `scripts/hold_buffers.tcl` |
+| CI | about 20 minutes | 20.1 minutes (1,203 s, 7 passed) on 84e96e1, release 1.2's flow, the last run alone on the machine at the default 6 + 8 threads in a fresh clone with an empty HOME: **over the aim**. Release 1.3: 23.3 minutes (1,400 s, 7 passed) on e92c961 at 2 + 3 threads beside r37's route | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -173,20 +177,20 @@ timing across a hierarchy does not apply.
 
 Closed at this commit:
 - the specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst), [doc/units.rst](doc/units.rst)), the physical plan ([doc/floorplan.rst](doc/floorplan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)), the verification plan ([doc/verification.rst](doc/verification.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst)); the reset windows, STATUS bits and configuration outcomes at the ports are stated in the interface and integration notes;
-- the RTL, with release 1.3's reset gating of `tri_ready` and `quad_valid` and the eight select copies per lane; the testbench's run `resets` passes on it in the bench, at gate level and with no mutant on (r35);
-- the flow from synthesis to GDS, with the threshold swap after the ECO's route, the hand-off views with early models and a check of each, and `make signoff` as one command that builds the views and runs the sign-off command and every own check;
-- the sign-off of release 1.3: SIGNOFF PASS, 29 checks passed, in r35's `make signoff` with `--record` ([runs/r35_release.rst](runs/r35_release.rst));
-- on r35's build: setup, hold, slew and capacitance, clock slew, IR drop, DRC, LVS, equivalence, `rtl`, routing, crossings, gate-level simulation, the bench, coverage, mutants and power;
-- the own checks of r35 but the clock check: scan shift through all 24 chains, four-state reset, utilization, Vt mix, stage balance (lane 31.2 ps, barycentric 15.1 ps), register fan-out (28 and 24, with the widened scope), hold buffer count (1,957), cells without a load (0), throughput and latency;
-- the hand-off views of r35's final database (GDS, LEF, SS and FF models with their early models, netlist, SPEF, SDC per mode and corner), each with its check passed; the abstract and the four models are committed in `views/` and held to the build by sign-off's `rebuilt`.
+- the RTL, with release 1.3's reset gating of `tri_ready` and `quad_valid` and the eight select copies per lane; the testbench's run `resets` passes on it in the bench, at gate level and with no mutant on (r37);
+- the flow from synthesis to GDS, with the tree's balancing by every register below each part, the threshold swap after the ECO's route for setup and hold, the hand-off views with early models and a check of each, and `make signoff` as one command that builds the views and runs the sign-off command and every own check;
+- the sign-off command's verdict on release 1.3: SIGNOFF PASS, 30 checks passed, with `--release`, in r37's `make signoff` ([runs/r37_release.rst](runs/r37_release.rst)); `record` compared r37's figures with [runs/signoff.csv](runs/signoff.csv), written by r35, and found each within its 2%;
+- every target of the specification on r37: setup, hold, insertion delay (342.0 ps), slew and capacitance, clock slew, port budgets, IR drop, DRC, LVS, equivalence, `rtl`, routing, crossings, gate-level simulation, the bench, coverage, mutants, power, balance, fan-out, latency and throughput;
+- the own checks of r37 but the clock check: scan shift through all 24 chains, four-state reset, utilization, Vt mix, stage balance (lane 34.1 ps, barycentric 16.7 ps), register fan-out (28 and 24), hold buffer count (1,995), cells without a load (0), throughput and latency;
+- the hand-off views of r37's final database (GDS, LEF, SS and FF models with their early models, netlist, SPEF, SDC per mode and corner), each with its check passed; the abstract and the four models are committed in `views/` and held to the build by sign-off's `rebuilt`.
 
-Open (each with its figure in [signoff/pending](signoff/pending)):
-- the insertion delay, 352.2 ps in r35 against the specification's 350 ps, 2.2 ps over, at registers of `u_setup_attr`; release 1.3 therefore does not meet every target of the specification. Swapping the leaf buffers of the latest registers to SLVT keeps placement and wires and is the next step; it was not run;
-- the clock skew, 66.8 ps in r35 against the plan's 40 ps (release 1.2: 59.9 ps, release 1.1: 44.7 ps);
-- no `--release` run has been made on r35's build, so `record` has written runs/signoff.csv but not yet compared a run with it;
-- r35's layout shared its build folder with a `make` of 019e533 from 21:04 to 23:13; the chain of stages that made the final database is r35's own by the databases' times, and `equiv` and `rtl` pass, but a rebuild from a clean checkout of this commit has not been run;
-- hold at FF is +3.5 ps, less than release 1.2's +6.1 ps, and setup at SS +8.1 ps rests on the threshold swap;
-- the split of r35's power by class and unit and of its hold buffers by path and stage was not run;
+Open (release 1.3 is not signed off):
+- the clock skew, 56.0 ps in r37 against the plan's 40 ps, so `scripts/check_clock.tcl` fails and `make signoff` exits non-zero ([signoff/pending](signoff/pending); r35: 66.8 ps, release 1.2: 59.9 ps, release 1.1: 44.7 ps). The tree is balanced on estimated parasitics, on which it spreads over 38.8 ps;
+- r37 is not one `make signoff` of one commit: its stages up to the ECO's extraction were made from a clean checkout of e92c961, the threshold swap and later stages from 93bd410 and the sign-off from 910ee51, in the same clone. The stages hash their inputs' content, and the later commits change no input of the earlier stages, but a rebuild of this commit as one command from a clean checkout has not been run;
+- CI: its last figure measured alone on the machine, 20.1 minutes (84e96e1), is over the 20-minute aim, and no CI run of release 1.3 has been timed alone;
+- hold at FF is +1.4 ps in r37 (release 1.2: +6.1 ps), and it rests on the threshold swap's slowing of one cell; clock slew at TT is 58.1 ps against 60 ps;
+- [runs/signoff.csv](runs/signoff.csv) holds r35's figures, which r37's release run found within 2%; it was not written again from r37;
+- the split of r37's power by class and unit and of its hold buffers by path and stage was not run;
 - the floorplan check holds the die of release 1.1 and a starting utilization of at most 54%: the netlist starts at 51.30% on that die;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
 
@@ -230,4 +234,4 @@ Build output goes to `build/`, which is not part of the repository.
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, physical plan, verification plan and review table |
 | `runs/` | the run table, run records and layout pictures |
-| `views/` | the committed abstract and SS and FF timing models with their early models, of r35, as `make update-views` copies them from `build/handoff/` |
+| `views/` | the committed abstract and SS and FF timing models with their early models, of r37, as `make update-views` copies them from `build/handoff/` |
