@@ -219,3 +219,7 @@ CI
 
 ``.ci/run`` in a fresh clone of e92c961 with an empty HOME, at 2 + 3
 threads beside r37's detailed route: 7 passed in 1,400 s.
+
+``.ci/run`` in a fresh clone of 244c4ee with an empty HOME, alone on the
+machine at the default 6 + 8 threads: 7 passed in 1,362 s (22.7 minutes);
+the flow lane took 1,286 s and the mutants 1,015 s.

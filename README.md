@@ -164,7 +164,7 @@ stage's slack in both units.
 | power | release 1.2: at most 31.10 mW outside the memory macros at TT in the workload | 75.57 mW at TT in the workload: clock network 7.82, registers 11.27, logic 9.64, memory macros 46.84 mW (estimate), leakage 1.29 mW included; 28.73 mW outside the macros (r37; release 1.2: 28.94 mW); the split by class and unit was not run for r37 | sign-off `power` |
 | cells without a load | every cell serves the function | 0 in the final database (r37) | `scripts/check_unloaded.tcl` |
 | hold buffers | release 1.2: at most 2,305 | 1,995 in the final database (r37; release 1.2: 2,148); the split by path and stage was not run for r37 | `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | 20.1 minutes (1,203 s, 7 passed) on 84e96e1, release 1.2's flow, the last run alone on the machine at the default 6 + 8 threads in a fresh clone with an empty HOME: **over the aim**. Release 1.3: 23.3 minutes (1,400 s, 7 passed) on e92c961 at 2 + 3 threads beside r37's route | `.ci/run` |
+| CI | about 20 minutes | **22.7 minutes** (1,362 s, 7 passed) on 244c4ee, release 1.3, alone on the machine at the default 6 + 8 threads in a fresh clone with an empty HOME, where the flow lane took 1,286 s and the mutants 1,015 s: **over the aim**; 23.3 minutes (1,400 s, 7 passed) on e92c961 at 2 + 3 threads beside r37's route; release 1.2: 20.1 minutes (1,203 s) on 84e96e1 alone on the machine | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -187,7 +187,7 @@ Closed at this commit:
 Open (release 1.3 is not signed off):
 - the clock skew, 56.0 ps in r37 against the plan's 40 ps, so `scripts/check_clock.tcl` fails and `make signoff` exits non-zero ([signoff/pending](signoff/pending); r35: 66.8 ps, release 1.2: 59.9 ps, release 1.1: 44.7 ps). The tree is balanced on estimated parasitics, on which it spreads over 38.8 ps;
 - r37 is not one `make signoff` of one commit: its stages up to the ECO's extraction were made from a clean checkout of e92c961, the threshold swap and later stages from 93bd410 and the sign-off from 910ee51, in the same clone. The stages hash their inputs' content, and the later commits change no input of the earlier stages, but a rebuild of this commit as one command from a clean checkout has not been run;
-- CI: its last figure measured alone on the machine, 20.1 minutes (84e96e1), is over the 20-minute aim, and no CI run of release 1.3 has been timed alone;
+- CI: 22.7 minutes on 244c4ee alone on the machine (flow lane 1,286 s), over the 20-minute aim; release 1.2's figure was 20.1 minutes (84e96e1);
 - hold at FF is +1.4 ps in r37 (release 1.2: +6.1 ps), and it rests on the threshold swap's slowing of one cell; clock slew at TT is 58.1 ps against 60 ps;
 - [runs/signoff.csv](runs/signoff.csv) holds r35's figures, which r37's release run found within 2%; it was not written again from r37;
 - the split of r37's power by class and unit and of its hold buffers by path and stage was not run;
