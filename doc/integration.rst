@@ -9,8 +9,10 @@ block's boundary: pins, port budgets, clocks, resets, scan, supply, layers and
 power. What happens at the ports cycle by cycle is in :doc:`interface`, and
 the physical plan behind the figures is in :doc:`floorplan`.
 
-Figures marked *run r37* come from run r37, which built release 1.3 from a
-clean checkout (``runs/r37_release.rst``); the views in ``views/`` are r37's.
+Figures marked *run r37* come from run r37, which built release 1.3's layout
+and views (``runs/r37_release.rst``); the views in ``views/`` are r37's. Run
+r38, one ``make signoff`` of a clean checkout of the release commit,
+rebuilt the same databases and views (``runs/r38_release.rst``).
 Figures marked *run r35* come from release 1.3's first layout, r35
 (``runs/r35_release.rst``). Figures marked *run r33* come from run r33, the
 ``make signoff`` of release 1.2 (``runs/r33_release.rst``), and were not

@@ -89,7 +89,9 @@ locked files, with an empty build folder, at 10 threads on 2026-12-24:
 
 This is not one ``make signoff`` of one clean checkout: the stages up to the
 ECO's extraction come from e92c961 and the rest from 93bd410, in the same
-clone. A clean rebuild of the release commit as one command was not run.
+clone. Run r38 rebuilt the release commit, 9dad688, with one ``make
+signoff`` from a clean checkout and found every database equal to r37's
+(:doc:`r38_release`).
 
 The tree stage's log reads the registers at 262.9-349.7 ps before
 balancing and 309.7-348.5 ps after it, with 184 delay buffers (estimated,

@@ -431,8 +431,18 @@ apply from global and detailed routing on.
      - drc passed; 0 router violations
      - 11,629 (56.10%)
      - :doc:`r37_release`
+   * - r38
+     - 35b65d8 (release 1.3's RTL), 9dad688 (release 1.3)
+     - one ``make signoff THREADS=10 signoff_args=--release`` of a clean checkout of 9dad688; every database equal to r37's; SIGNOFF PASS (30 passed); own clock check failed on the skew (56.0 ps; insertion 342.0 ps)
+     - +9.4 at SS (sign-off)
+     - 0
+     - +1.4 at FF (sign-off)
+     - 0
+     - drc passed; 0 router violations
+     - 11,629 (56.10%)
+     - :doc:`r38_release`
 
 ``signoff.csv`` holds the figures of run r35 after its threshold swap, as written by
 ``signoff run --record`` in its sign-off step; r37's release run compared its own
-figures with them and found each within 2%. Before it, those of r33, which r34's
+figures with them and found each within 2%, and so did r38's. Before it, those of r33, which r34's
 release run compared and found equal.

@@ -16,21 +16,21 @@ by threshold flavour (LVT blue, RVT green, SLVT red), the record store in the
 north corners, the coefficient banks in the south corners and the M9 supply
 straps.
 
-**Status.** Release 1.3 is **not signed off**. Its layout, run r37, gives
-**SIGNOFF PASS**, 30 checks passed, in a sign-off step with `--release`
-(`lock`, `rebuilt` 5 of 5, `record` against
+**Status.** Release 1.3 is commit 9dad688, and it is **not signed off**.
+Run r38, one `make signoff THREADS=10 signoff_args=--release` of a clean
+checkout of 9dad688 with an empty build folder, gives **SIGNOFF PASS**, 30
+checks passed (`lock`, `rebuilt` 5 of 5, `record` against
 [runs/signoff.csv](runs/signoff.csv), `equiv`, `rtl` and every layout
-check), and meets every target of the specification, the insertion delay
-included (342.0 ps against 350 ps). One own check fails: the clock skew of
-56.0 ps against the plan's 40 ps, which releases 1.1 (44.7 ps) and 1.2
-(59.9 ps) missed too ([signoff/pending](signoff/pending)). r37 was made in
-a clean checkout, but not by one command of one commit: the stages up to the
-ECO's extraction come from e92c961, the threshold swap and everything after
-it from 93bd410, and the sign-off from 910ee51, in the same clone
-([runs/r37_release.rst](runs/r37_release.rst)). Setup is met by 9.4 ps at SS
-in func mode and hold by 1.4 ps at FF. Release 1.2 (2a6299d) and 1.1
-(317dd59) stay buildable from their commits. Every figure names the run that
-gave it; [runs/runs.rst](runs/runs.rst) gives each run's commit.
+check), and meets every target of the specification. Its databases and
+views equal those of run r37, which made the committed views, byte for byte
+(the SPEF and GDS files but for their time stamps), so the figures below are
+r37's and r38's alike
+([runs/r38_release.rst](runs/r38_release.rst)). Of the project's own checks
+12 pass and one fails: the clock skew is 56.0 ps against the plan's 40 ps
+([signoff/pending](signoff/pending)), so `make signoff` exits non-zero.
+Release 1.2 (2a6299d) and 1.1 (317dd59) stay buildable from their commits.
+Every figure names the run that gave it; [runs/runs.rst](runs/runs.rst)
+gives each run's commit.
 
 ## Releases
 
@@ -39,7 +39,7 @@ its commit.
 
 | version | commit | run | verdict | what changed |
 |---|---|---|---|---|
-| 1.3 | this commit (RTL of 35b65d8, flow of 93bd410, views of r37 committed in 910ee51) | r37: `make handoff` of a clean checkout of e92c961 up to the ECO's extraction, of 93bd410 from the threshold swap on, then `make signoff` of 910ee51 with `--release` in its sign-off step, all in one clone | SIGNOFF PASS (r37 release run: 30 passed with lock, rebuilt 5 of 5, rtl and record). Not signed off: the own clock check fails on the plan's skew target (56.0 ps against 40 ps); every target of the specification met | `tri_ready` and `quad_valid` gated by the synchronized core reset; eight copies of each lane select, kept apart from `parity` and `half`, and the fan-out check widened to registers whose sinks lie mostly in the lanes or the barycentric unit; early timing models and a model check that judges early outputs and derated input hold; the tree's balancing judges each part by every register below it; a threshold swap after the ECO's route for the last setup and hold misses |
+| 1.3 | 9dad688 (RTL of 35b65d8, flow of 93bd410, views of r37 committed in 910ee51; the README of the commit after it with r38's figures) | r38: one `make signoff` of a clean checkout of 9dad688 with `--release` in its sign-off step, every database equal to r37's; r37 made the views in one clone over e92c961, 93bd410 and 910ee51 | SIGNOFF PASS (r38: 30 passed with lock, rebuilt 5 of 5, rtl and record). Not signed off: the own clock check fails on the plan's skew target (56.0 ps against 40 ps); every target of the specification met | `tri_ready` and `quad_valid` gated by the synchronized core reset; eight copies of each lane select, kept apart from `parity` and `half`, and the fan-out check widened to registers whose sinks lie mostly in the lanes or the barycentric unit; early timing models and a model check that judges early outputs and derated input hold; the tree's balancing judges each part by every register below it; a threshold swap after the ECO's route for the last setup and hold misses |
 | 1.0 | 7b75d1e (the README of a8cfa69 with the CI figure) | r16 on 81754f9, release run on its build | SIGNOFF PASS (30 passed with lock, rebuilt and record). Not accepted: the lane's stage spread was 136.1 ps against 80 ps | first complete block |
 | 1.2 | 2a6299d (RTL of 35f3831, flow of dfdd119, views of r33 committed in 56cef16) | r33, one `make signoff` of 704e76c from a clean checkout; r34, one `make signoff` of 2a6299d from a clean checkout with `--release` in its sign-off step, every figure equal to r33's | SIGNOFF PASS (r34 release run: 30 passed with lock, rebuilt, rtl and record). r33 in-run: SIGNOFF FAIL (28 passed; only `rebuilt` failed, against 1.1's models in `views/`); r33's release run was cut off with its machine | power outside the memories 28.94 mW against 34.56 mW (-16.3%), 2,148 hold buffers against 4,610, 79,047 cells against 87,584: clock gating of enabled registers in synthesis, hold repair with delay cells from the tree on only, scan order by clock arrival, tree without the builder's padding, stray registers regrouped to a nearer leaf, hold buffers with slack to spare removed before the later hold repairs, ECO margins for setup, slew and capacitance, cells without a load removed; RTL and bench unchanged |
 | 1.1 | 317dd59 (RTL of 35f3831, views of 0259380) | r18 (RTL of 35f3831, flow of 2b602cf), release run on its build; r19, one `make signoff` of 317dd59 from a clean checkout, identical to r18, and the release run on its build | SIGNOFF PASS (r18 release run and r19 release run: 30 passed with lock, rebuilt, rtl and record; r19 in-run: 29 passed). Accepted: every target of the specification met, balance and latency included; the plan's skew target is missed | the lane's alignment shifts by 1 to 8 moved from s4 into s3; every cell of the netlist drives a load (397 cells without one in the final netlist of r16); the flow repairs the lane and barycentric pipelines to a setup floor; `make signoff` builds the views as one of its checks |
@@ -51,7 +51,7 @@ by r19), so it is accepted. The clock skew of 44.7 ps misses only the plan's
 own target of 40 ps. Release 1.2 (r33, rebuilt and signed off by r34) meets the same targets and release
 1.2's own targets for power, hold buffers and cells; its clock skew of
 59.9 ps misses the plan's 40 ps by more than 1.1's did (signoff/pending).
-Release 1.3 (r37) meets every target of the specification, its insertion
+Release 1.3 (r37, rebuilt by r38) meets every target of the specification, its insertion
 delay of 342.0 ps included, and its clock skew of 56.0 ps misses the plan's
 40 ps (signoff/pending). Since the project's own clock check fails on that
 skew, release 1.3 is not signed off.
@@ -59,8 +59,9 @@ skew, release 1.3 is not signed off.
 ## Release 1.3
 
 Release 1.3 mends the ports and models of release 1.2 on the same die and
-pins, with one new layout, run r37
-([runs/r37_release.rst](runs/r37_release.rst)):
+pins, with one new layout, made by run r37 and rebuilt by run r38
+([runs/r37_release.rst](runs/r37_release.rst),
+[runs/r38_release.rst](runs/r38_release.rst)):
 
 - `tri_ready` and `quad_valid` are each their flop ANDed with the
   synchronized core reset, so that no beat or descriptor is taken at the
@@ -80,10 +81,7 @@ pins, with one new layout, run r37
   ([doc/integration.rst](doc/integration.rst), Timing models);
 - the tree stage's balancing judges each part of the tree by every register
   below it, and takes back a delay buffer that makes a part the latest
-  (`flow/clock_tree.tcl`). Release 1.3's first layout, r35, had lifted a
-  whole subtree of `u_setup_attr` through a buffer that drove one early
-  register beside three leaf buffers, and read 352.2 ps of insertion delay
-  ([runs/r35_release.rst](runs/r35_release.rst));
+  (`flow/clock_tree.tcl`);
 - a threshold swap stage after the ECO's route takes the last setup misses
   with SLVT cells of the same footprint, and the last hold misses by slowing
   a data cell to RVT or LVT of the same footprint (`flow/eco_swap.tcl`).
@@ -134,16 +132,16 @@ those of 1.1. The candidates before it, r26, r28 and r31, did not sign off
 r18: power by class and by unit, hold buffers by class and stage, and every
 stage's slack in both units.
 
-## Targets and results (release 1.3, run r37)
+## Targets and results (release 1.3, runs r37 and r38)
 
 | target | requirement | result | source |
 |---|---|---|---|
-| core clock, setup | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | +9.4 ps at SS in func mode, TNS 0 (the threshold swap swapped no cell to SLVT); +177.3 ps at TT, +254.0 ps at FF; shift +5,601.6 ps at SS (r37; r35: +8.1 ps) | sign-off `slack` |
-| hold | met at FF, 10 ps uncertainty | +1.4 ps at FF in both modes, after the threshold swap slowed one cell (-1.1 ps after the ECO's route, at a memory write-data pin); +15.4 ps at TT, +27.8 ps at SS (r37; r35: +3.5 ps at FF) | sign-off `slack` |
+| core clock, setup | 909 ps at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, extracted | +9.4 ps at SS in func mode, TNS 0 (the threshold swap swapped no cell to SLVT); +177.3 ps at TT, +254.0 ps at FF; shift +5,601.6 ps at SS (r37) | sign-off `slack` |
+| hold | met at FF, 10 ps uncertainty | +1.4 ps at FF in both modes, after the threshold swap slowed one cell; +15.4 ps at TT, +27.8 ps at SS (r37) | sign-off `slack` |
 | ring clock | 4 ns, asynchronous | met in both modes (r37) | sign-off `slack` |
-| core insertion delay | at most 350 ps at SS, every sink | 342.0 ps at SS, extracted, at `u_input/port_data[115]` (r37, `scripts/check_clock.tcl`; r35: 352.2 ps, release 1.2: 346.0 ps); sign-off's mean arrival 290.3 ps | `scripts/check_clock.tcl` |
-| clock skew | 40 ps (the plan's target) | 56.0 ps at SS, extracted, late arrivals, 286.0 to 342.0 ps (r37, **miss**; r35: 66.8 ps, release 1.2: 59.9 ps); sign-off's own `clock_skew` figure is 47.5 ps | `scripts/check_clock.tcl` |
-| clock slew | at most 60 ps at TT on every clock pin | 58.1 ps at `u_setup_attr/s1_big[0][20]` (r37; r35: 50.8 ps) | sign-off `clocks` |
+| core insertion delay | at most 350 ps at SS, every sink | 342.0 ps at SS, extracted, at `u_input/port_data[115]` (r37, `scripts/check_clock.tcl`; release 1.2: 346.0 ps); sign-off's mean arrival 290.3 ps | `scripts/check_clock.tcl` |
+| clock skew | 40 ps (the plan's target) | 56.0 ps at SS, extracted, late arrivals, 286.0 to 342.0 ps (r37, **miss**; release 1.2: 59.9 ps); sign-off's own `clock_skew` figure is 47.5 ps | `scripts/check_clock.tcl` |
+| clock slew | at most 60 ps at TT on every clock pin | 58.1 ps at `u_setup_attr/s1_big[0][20]` (r37; release 1.2: 46.9 ps) | sign-off `clocks` |
 | port budgets | 450 ps triangle, 360 ps descriptor and varying, 1.6 ns ring | met; port-register skew 24.8 ps against 45.5 ps at SS (`constrained`, `sdc`, `clocks` pass, r37) | sign-off |
 | throughput | 275 M eight-component fragments/s per core | 250 fragments per 1000 cycles (275 M/s at 1.1 GHz) in the bench run `workload` (r37) | sign-off `bench` |
 | latency | at most 14 cycles, identical for every quad | 11 cycles, spread 0, in every bench run (r37) | sign-off `bench`, `goals` |
@@ -164,7 +162,7 @@ stage's slack in both units.
 | power | release 1.2: at most 31.10 mW outside the memory macros at TT in the workload | 75.57 mW at TT in the workload: clock network 7.82, registers 11.27, logic 9.64, memory macros 46.84 mW (estimate), leakage 1.29 mW included; 28.73 mW outside the macros (r37; release 1.2: 28.94 mW); the split by class and unit was not run for r37 | sign-off `power` |
 | cells without a load | every cell serves the function | 0 in the final database (r37) | `scripts/check_unloaded.tcl` |
 | hold buffers | release 1.2: at most 2,305 | 1,995 in the final database (r37; release 1.2: 2,148); the split by path and stage was not run for r37 | `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | **22.7 minutes** (1,362 s, 7 passed) on 244c4ee, release 1.3, alone on the machine at the default 6 + 8 threads in a fresh clone with an empty HOME, where the flow lane took 1,286 s and the mutants 1,015 s: **over the aim**; 23.3 minutes (1,400 s, 7 passed) on e92c961 at 2 + 3 threads beside r37's route; release 1.2: 20.1 minutes (1,203 s) on 84e96e1 alone on the machine | `.ci/run` |
+| CI | about 20 minutes | **22.7 minutes** (1,362 s, 7 passed) on 244c4ee, release 1.3, alone on the machine at the default 6 + 8 threads in a fresh clone with an empty HOME, where the flow lane took 1,286 s and the mutants 1,015 s: **over the aim**; 20.4 minutes (1,225 s) in the CI of 9dad688's landing, whose machine and load are not known here; release 1.2: 20.1 minutes (1,203 s) on 84e96e1 alone on the machine | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -179,17 +177,16 @@ Closed at this commit:
 - the specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst), [doc/units.rst](doc/units.rst)), the physical plan ([doc/floorplan.rst](doc/floorplan.rst)), the integration notes ([doc/integration.rst](doc/integration.rst)), the verification plan ([doc/verification.rst](doc/verification.rst)) and the review table ([doc/design_review.rst](doc/design_review.rst)); the reset windows, STATUS bits and configuration outcomes at the ports are stated in the interface and integration notes;
 - the RTL, with release 1.3's reset gating of `tri_ready` and `quad_valid` and the eight select copies per lane; the testbench's run `resets` passes on it in the bench, at gate level and with no mutant on (r37);
 - the flow from synthesis to GDS, with the tree's balancing by every register below each part, the threshold swap after the ECO's route for setup and hold, the hand-off views with early models and a check of each, and `make signoff` as one command that builds the views and runs the sign-off command and every own check;
-- the sign-off command's verdict on release 1.3: SIGNOFF PASS, 30 checks passed, with `--release`, in r37's `make signoff` ([runs/r37_release.rst](runs/r37_release.rst)); `record` compared r37's figures with [runs/signoff.csv](runs/signoff.csv), written by r35, and found each within its 2%;
+- the sign-off command's verdict on release 1.3: SIGNOFF PASS, 30 checks passed, with `--release`, in r38, one `make signoff` of a clean checkout of 9dad688 ([runs/r38_release.rst](runs/r38_release.rst)); `record` compared its figures with [runs/signoff.csv](runs/signoff.csv) and found each within its 2%;
 - every target of the specification on r37: setup, hold, insertion delay (342.0 ps), slew and capacitance, clock slew, port budgets, IR drop, DRC, LVS, equivalence, `rtl`, routing, crossings, gate-level simulation, the bench, coverage, mutants, power, balance, fan-out, latency and throughput;
 - the own checks of r37 but the clock check: scan shift through all 24 chains, four-state reset, utilization, Vt mix, stage balance (lane 34.1 ps, barycentric 16.7 ps), register fan-out (28 and 24), hold buffer count (1,995), cells without a load (0), throughput and latency;
 - the hand-off views of r37's final database (GDS, LEF, SS and FF models with their early models, netlist, SPEF, SDC per mode and corner), each with its check passed; the abstract and the four models are committed in `views/` and held to the build by sign-off's `rebuilt`.
 
 Open (release 1.3 is not signed off):
-- the clock skew, 56.0 ps in r37 against the plan's 40 ps, so `scripts/check_clock.tcl` fails and `make signoff` exits non-zero ([signoff/pending](signoff/pending); r35: 66.8 ps, release 1.2: 59.9 ps, release 1.1: 44.7 ps). The tree is balanced on estimated parasitics, on which it spreads over 38.8 ps;
-- r37 is not one `make signoff` of one commit: its stages up to the ECO's extraction were made from a clean checkout of e92c961, the threshold swap and later stages from 93bd410 and the sign-off from 910ee51, in the same clone. The stages hash their inputs' content, and the later commits change no input of the earlier stages, but a rebuild of this commit as one command from a clean checkout has not been run;
-- CI: 22.7 minutes on 244c4ee alone on the machine (flow lane 1,286 s), over the 20-minute aim; release 1.2's figure was 20.1 minutes (84e96e1);
+- the clock skew, 56.0 ps in r37 and r38 against the plan's 40 ps, so `scripts/check_clock.tcl` fails and `make signoff` exits non-zero ([signoff/pending](signoff/pending); release 1.2: 59.9 ps, release 1.1: 44.7 ps). The tree is balanced on estimated parasitics, on which it spreads over 38.8 ps;
+- CI: 22.7 minutes on 244c4ee alone on the machine (flow lane 1,286 s), and 1,225 s (20.4 minutes) in the CI of 9dad688's landing, over the 20-minute aim; release 1.2's figure was 20.1 minutes (84e96e1);
 - hold at FF is +1.4 ps in r37 (release 1.2: +6.1 ps), and it rests on the threshold swap's slowing of one cell; clock slew at TT is 58.1 ps against 60 ps;
-- [runs/signoff.csv](runs/signoff.csv) holds r35's figures, which r37's release run found within 2%; it was not written again from r37;
+- [runs/signoff.csv](runs/signoff.csv) holds the figures of r35, an earlier layout of release 1.3's RTL, which the release runs of r37 and r38 found within 2%; it was not written again from r37;
 - the split of r37's power by class and unit and of its hold buffers by path and stage was not run;
 - the floorplan check holds the die of release 1.1 and a starting utilization of at most 54%: the netlist starts at 51.30% on that die;
 - the macros' power and every path through them are estimates, since the fakeram views are typical only.
