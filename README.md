@@ -162,7 +162,7 @@ stage's slack in both units.
 | power | release 1.2: at most 31.10 mW outside the memory macros at TT in the workload | 75.57 mW at TT in the workload: clock network 7.82, registers 11.27, logic 9.64, memory macros 46.84 mW (estimate), leakage 1.29 mW included; 28.73 mW outside the macros (r37; release 1.2: 28.94 mW); the split by class and unit was not run for r37 | sign-off `power` |
 | cells without a load | every cell serves the function | 0 in the final database (r37) | `scripts/check_unloaded.tcl` |
 | hold buffers | release 1.2: at most 2,305 | 1,995 in the final database (r37; release 1.2: 2,148); the split by path and stage was not run for r37 | `scripts/hold_buffers.tcl` |
-| CI | about 20 minutes | **22.7 minutes** (1,362 s, 7 passed) on 244c4ee, release 1.3, alone on the machine at the default 6 + 8 threads in a fresh clone with an empty HOME, where the flow lane took 1,286 s and the mutants 1,015 s: **over the aim**; 20.4 minutes (1,225 s) in the CI of 9dad688's landing, whose machine and load are not known here; release 1.2: 20.1 minutes (1,203 s) on 84e96e1 alone on the machine | `.ci/run` |
+| CI | about 20 minutes | **24.3 minutes** (1,460 s, 7 passed) on 1e069e9, alone on the machine in a fresh clone with an empty HOME at the default 6 + 8 threads, where the flow lane took 1,369 s and the mutants 1,038 s: **over the aim**; 22.7 minutes (1,362 s, 7 passed) on 244c4ee in the same way (flow lane 1,286 s); 20.4 minutes (1,225 s) in the CI of 9dad688's landing, whose machine and load are not known here; release 1.2: 20.1 minutes (1,203 s) on 84e96e1 alone on the machine | `.ci/run` |
 
 The cell count is well above the customer's estimate, mainly because the
 exact three-term sum needs a 105-bit window with three shifters in each lane;
@@ -184,7 +184,7 @@ Closed at this commit:
 
 Open (release 1.3 is not signed off):
 - the clock skew, 56.0 ps in r37 and r38 against the plan's 40 ps, so `scripts/check_clock.tcl` fails and `make signoff` exits non-zero ([signoff/pending](signoff/pending); release 1.2: 59.9 ps, release 1.1: 44.7 ps). The tree is balanced on estimated parasitics, on which it spreads over 38.8 ps;
-- CI: 22.7 minutes on 244c4ee alone on the machine (flow lane 1,286 s), and 1,225 s (20.4 minutes) in the CI of 9dad688's landing, over the 20-minute aim; release 1.2's figure was 20.1 minutes (84e96e1);
+- CI: 24.3 minutes on 1e069e9 alone on the machine (flow lane 1,369 s), 22.7 minutes on 244c4ee (flow lane 1,286 s) and 1,225 s (20.4 minutes) in the CI of 9dad688's landing, all over the 20-minute aim; release 1.2's figure was 20.1 minutes (84e96e1);
 - hold at FF is +1.4 ps in r37 (release 1.2: +6.1 ps), and it rests on the threshold swap's slowing of one cell; clock slew at TT is 58.1 ps against 60 ps;
 - [runs/signoff.csv](runs/signoff.csv) holds the figures of r35, an earlier layout of release 1.3's RTL, which the release runs of r37 and r38 found within 2%; it was not written again from r37;
 - the split of r37's power by class and unit and of its hold buffers by path and stage was not run;
